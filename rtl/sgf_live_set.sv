@@ -1,0 +1,99 @@
+module sgf_live_set
+  import sgf_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // commit and squash
+  input  logic                    commit_valid,
+  input  logic [SSN_W-1:0]        commit_ssn,
+  input  logic                    squash_valid,
+  input  logic [SSN_W-1:0]        squash_ssn,
+
+  // inserts accepted in the previous cycle
+  input  logic [LANES-1:0]        insert_valid,
+  input  logic [LANES*SLOT_W-1:0] insert_slot,
+
+  // broadcast
+  output logic [SLOTS-1:0]        live_vec,
+  output logic [SSN_W-1:0]        live_head,
+  output logic [SLOTS-1:0]        free_vec
+);
+
+  // input register
+  logic             commit_valid_q;
+  logic [SSN_W-1:0] commit_ssn_q;
+  logic             squash_valid_q;
+  logic [SSN_W-1:0] squash_ssn_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_valid_q <= 1'b0;
+      commit_ssn_q <= '0;
+      squash_valid_q <= 1'b0;
+      squash_ssn_q <= '0;
+    end else begin
+      commit_valid_q <= commit_valid;
+      commit_ssn_q <= commit_ssn;
+      squash_valid_q <= squash_valid;
+      squash_ssn_q <= squash_ssn;
+    end
+  end
+
+  // commit
+  logic [SSN_W-1:0] head_next;
+  logic [SLOTS-1:0] commit_free;
+
+  assign head_next = commit_valid_q ? commit_ssn_q + SSN_W'(1) : live_head;
+  assign commit_free = {SLOTS{commit_valid_q}} & (SLOTS'(1) << commit_ssn_q[SLOT_W-1:0]);
+
+  // A squash frees the slots from its own slot up to the new head, going round. Equal
+  // slots free everything, and a distance of 64 or more frees nothing.
+  logic [SSN_W-1:0]  squash_distance;
+  logic [SLOT_W-1:0] squash_slot;
+  logic [SLOT_W-1:0] head_slot;
+  logic [SLOTS-1:0]  from_squash;
+  logic [SLOTS-1:0]  below_head;
+  logic [SLOTS-1:0]  squash_range;
+  logic [SLOTS-1:0]  squash_free;
+
+  assign squash_distance = squash_ssn_q - head_next;
+  assign squash_slot = squash_ssn_q[SLOT_W-1:0];
+  assign head_slot = head_next[SLOT_W-1:0];
+
+  assign from_squash = {SLOTS{1'b1}} << squash_slot;
+  assign below_head = ~({SLOTS{1'b1}} << head_slot);
+
+  assign squash_range = (squash_slot < head_slot) ? (from_squash & below_head) : (from_squash | below_head);
+  assign squash_free = {SLOTS{squash_valid_q & ~squash_distance[SSN_W-1]}} & squash_range;
+
+  // inserts
+  logic [SLOTS-1:0] insert_set;
+
+  always_comb begin
+    insert_set = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (insert_valid[lane]) begin
+        insert_set |= SLOTS'(1) << insert_slot[lane*SLOT_W +: SLOT_W];
+      end
+    end
+  end
+
+  // state and broadcast registers, clear wins over set
+  logic [SLOTS-1:0] free_next;
+
+  assign free_next = commit_free | squash_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live_vec <= '0;
+      live_head <= '0;
+      free_vec <= '0;
+    end else begin
+      live_vec <= (live_vec | insert_set) & ~free_next;
+      live_head <= head_next;
+      free_vec <= free_next;
+    end
+  end
+
+endmodule
