@@ -28,3 +28,41 @@ name = "sgf_bank"
 lef = "build/sgf_bank/views/sgf_bank.lef"
 gds = "build/sgf_bank/6_final.gds"
 lib = { slow = "build/sgf_bank/views/sgf_bank_ss.lib", fast = "build/sgf_bank/views/sgf_bank_ff.lib", typical = "build/sgf_bank/views/sgf_bank_tt.lib" }
+
+# port budgets of the implementation, derived in the constraints document
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "lane_*"
+modes = ["capture", "shift"]
+input_ns = [0.0, 0.81]
+output_ns = [0.0, 0.81]
+
+[[timing.port]]
+name = "commit_*"
+modes = ["capture", "shift"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "squash_*"
+modes = ["capture", "shift"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["capture", "shift"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]

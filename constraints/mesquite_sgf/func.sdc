@@ -1,0 +1,32 @@
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name hclk -period 2000 [get_ports hclk]
+set_clock_uncertainty -setup 60 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# mission mode
+# test_mode low selects clk for all four groups and hclk for the register block. scan_en low
+# leaves the clock gates to their enables and every flop on its functional input.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+set core_clock clk
+set fabric_clock hclk
+source [file join [file dirname [info script]] common.tcl]
+
+# clk and hclk crossings
+# clk and hclk are asynchronous. Every path between them ends in a two-flop synchroniser (the
+# mbist request one way, the status bits the other), so it is bounded to one clk period and
+# has no hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# scan ports, idle in mission mode
+set_input_delay {*}$core -max 500 [get_ports scan_in]
+set_input_delay {*}$core -min 0 [get_ports scan_in]
+set_output_delay {*}$core -max 500 [get_ports scan_out]
+set_output_delay {*}$core -min 0 [get_ports scan_out]
