@@ -1,0 +1,600 @@
+module sgf_bank
+  import sgf_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   req_valid,
+  input  logic                   req_store,
+  input  logic                   req_waited,
+  input  logic [SET_W-1:0]       req_set,
+  input  logic [KEY_W-1:0]       req_key,
+  input  logic [MASK_W-1:0]      req_mask,
+  input  logic [DATA_W-1:0]      req_data,
+  input  logic [SSN_W-1:0]       req_age,
+  input  logic [LANE_W-1:0]      req_lane,
+  input  logic [LANE_TAG_W-1:0]  req_lane_tag,
+  input  logic [SLOTS-1:0]       live_vec,
+  input  logic [SSN_W-1:0]       live_head,
+  input  logic [SLOTS-1:0]       free_vec,
+  output logic                   rsp_valid,
+  output logic [LANE_W-1:0]      rsp_lane,
+  output logic [LANE_TAG_W-1:0]  rsp_lane_tag,
+  output logic [DATA_W-1:0]      rsp_data,
+  output logic [MASK_W-1:0]      rsp_mask,
+  output logic                   rsp_replay,
+  input  logic                   mbist_start,
+  output logic                   mbist_done,
+  output logic                   mbist_fail,
+  input  logic                   test_mode,
+  input  logic                   scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [BANK_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [BANK_CHAINS-1:0] scan_out
+);
+
+  localparam int CANDIDATES = WINDOW + WAYS;
+  localparam int ARRAYS = 2 * WAYS;
+  localparam int SRAM_W = 64;
+  localparam int TAG_FILL_W = SRAM_W - TAG_WORD_W;
+
+  // chains are stitched after placement
+  assign scan_out = '0;
+
+  // live set copies
+  logic [SLOTS-1:0] live_b;
+  logic [SSN_W-1:0] head_b;
+  logic [SLOTS-1:0] free_b;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live_b <= '0;
+      head_b <= '0;
+      free_b <= '0;
+    end else begin
+      live_b <= live_vec;
+      head_b <= live_head;
+      free_b <= free_vec;
+    end
+  end
+
+  // r2 input register
+  logic                  r2_valid;
+  logic                  r2_store;
+  logic                  r2_waited;
+  logic [SET_W-1:0]      r2_set;
+  logic [KEY_W-1:0]      r2_key;
+  logic [MASK_W-1:0]     r2_mask;
+  logic [DATA_W-1:0]     r2_data;
+  logic [SSN_W-1:0]      r2_age;
+  logic [LANE_W-1:0]     r2_lane;
+  logic [LANE_TAG_W-1:0] r2_lane_tag;
+  logic                  r2_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r2_valid <= 1'b0;
+    end else begin
+      r2_valid <= req_valid;
+    end
+  end
+
+  sgf_clock_gate u_r2_gate (
+    .clk         (clk),
+    .enable      (req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (r2_clk)
+  );
+
+  always_ff @(posedge r2_clk) begin
+    r2_store <= req_store;
+    r2_waited <= req_waited;
+    r2_set <= req_set;
+    r2_key <= req_key;
+    r2_mask <= req_mask;
+    r2_data <= req_data;
+    r2_age <= req_age;
+    r2_lane <= req_lane;
+    r2_lane_tag <= req_lane_tag;
+  end
+
+  // cycle 2: an insert that waited in its queue is older than a free seen now
+  logic r2_drop;
+
+  assign r2_drop = r2_store & r2_waited & free_b[r2_age[SLOT_W-1:0]];
+
+  // r3
+  logic                  r3_valid;
+  logic                  r3_store;
+  logic [SET_W-1:0]      r3_set;
+  logic [KEY_W-1:0]      r3_key;
+  logic [MASK_W-1:0]     r3_mask;
+  logic [DATA_W-1:0]     r3_data;
+  logic [SSN_W-1:0]      r3_age;
+  logic [LANE_W-1:0]     r3_lane;
+  logic [LANE_TAG_W-1:0] r3_lane_tag;
+  logic [WAYS-1:0]             r3_state_valid;
+  logic [WAYS-1:0][SLOT_W-1:0] r3_state_slot;
+  logic [WAYS-1:0]             next_state_valid;
+  logic [WAYS-1:0][SLOT_W-1:0] next_state_slot;
+  logic                  r3_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r3_valid <= 1'b0;
+    end else begin
+      r3_valid <= r2_valid & ~r2_drop;
+    end
+  end
+
+  sgf_clock_gate u_r3_gate (
+    .clk         (clk),
+    .enable      (r2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (r3_clk)
+  );
+
+  always_ff @(posedge r3_clk) begin
+    r3_store <= r2_store;
+    r3_set <= r2_set;
+    r3_key <= r2_key;
+    r3_mask <= r2_mask;
+    r3_data <= r2_data;
+    r3_age <= r2_age;
+    r3_lane <= r2_lane;
+    r3_lane_tag <= r2_lane_tag;
+    r3_state_valid <= next_state_valid;
+    r3_state_slot <= next_state_slot;
+  end
+
+  // arrays
+  logic                          mbist_active;
+  logic                          bist_ren;
+  logic                          bist_wen;
+  logic [SET_W-1:0]              bist_address;
+  logic                          bist_value;
+  logic                          sram_ren;
+  logic [SET_W-1:0]              sram_raddr;
+  logic [SET_W-1:0]              sram_waddr;
+  logic [WAYS-1:0]               sram_wen;
+  logic [SRAM_W-1:0]             tag_wdata;
+  logic [SRAM_W-1:0]             data_wdata;
+  logic [WAYS-1:0][SRAM_W-1:0]   tag_rdata;
+  logic [WAYS-1:0][SRAM_W-1:0]   data_rdata;
+  logic [ARRAYS-1:0][SRAM_W-1:0] array_rdata;
+
+  logic                          r4_write_valid;
+  logic [SET_W-1:0]              r4_write_set;
+  logic [WAY_W-1:0]              r4_write_way;
+  logic [KEY_W-1:0]              r4_write_key;
+  logic [MASK_W-1:0]             r4_write_mask;
+  logic [DATA_W-1:0]             r4_write_data;
+  logic [SSN_W-1:0]              r4_write_ssn;
+  logic                          r4_write_commit;
+
+  assign sram_ren = mbist_active ? bist_ren : r2_valid;
+  assign sram_raddr = mbist_active ? bist_address : r2_set;
+  assign sram_waddr = mbist_active ? bist_address : r4_write_set;
+  assign tag_wdata = mbist_active ? {SRAM_W{bist_value}} : {{TAG_FILL_W{1'b0}}, r4_write_key, r4_write_mask, r4_write_ssn};
+  assign data_wdata = mbist_active ? {SRAM_W{bist_value}} : r4_write_data;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_way
+    assign sram_wen[w] = mbist_active ? bist_wen : r4_write_commit & (r4_write_way == WAY_W'(w));
+
+    sgf_sram_1r1w_64x64 u_tag (
+      .clk       (clk),
+      .ren       (sram_ren),
+      .raddr     (sram_raddr),
+      .rdata     (tag_rdata[w]),
+      .wen       (sram_wen[w]),
+      .waddr     (sram_waddr),
+      .wdata     (tag_wdata),
+      .wmask     ({SRAM_W{1'b1}}),
+      .test_mode (test_mode),
+      .scan_en   (scan_en)
+    );
+
+    sgf_sram_1r1w_64x64 u_data (
+      .clk       (clk),
+      .ren       (sram_ren),
+      .raddr     (sram_raddr),
+      .rdata     (data_rdata[w]),
+      .wen       (sram_wen[w]),
+      .waddr     (sram_waddr),
+      .wdata     (data_wdata),
+      .wmask     ({SRAM_W{1'b1}}),
+      .test_mode (test_mode),
+      .scan_en   (scan_en)
+    );
+
+    assign array_rdata[2*w] = tag_rdata[w];
+    assign array_rdata[2*w+1] = data_rdata[w];
+  end
+
+  // way state, read in cycle 2 for the set in r2 and held in r3
+  logic                          insert_write;
+  logic [WAY_W-1:0]              insert_way;
+  logic [MASK_W-1:0]             insert_mask;
+  logic [DATA_W-1:0]             insert_data;
+  logic                          insert_spill;
+  logic [WINDOW-1:0]             window_valid;
+  logic [WINDOW-1:0][SET_W-1:0]  window_set;
+  logic [WINDOW-1:0][KEY_W-1:0]  window_key;
+  logic [WINDOW-1:0][WAY_W-1:0]  window_way;
+  logic [WINDOW-1:0][MASK_W-1:0] window_mask;
+  logic [WINDOW-1:0][DATA_W-1:0] window_data;
+  logic [WINDOW-1:0][SSN_W-1:0]  window_ssn;
+  logic [DATA_W-1:0]             window_retired_data;
+
+  sgf_way_state u_way_state (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .clear      (mbist_start),
+    .free_vec   (free_b),
+    .write      (insert_write),
+    .write_set  (r3_set),
+    .write_way  (insert_way),
+    .write_slot (r3_age[SLOT_W-1:0]),
+    .read_set   (r2_set),
+    .read_valid (next_state_valid),
+    .read_slot  (next_state_slot)
+  );
+
+  // window
+  sgf_window u_window (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clear        (mbist_start),
+    .free_vec     (free_b),
+    .push         (insert_write),
+    .push_set     (r3_set),
+    .push_key     (r3_key),
+    .push_way     (insert_way),
+    .push_mask    (insert_mask),
+    .push_data    (insert_data),
+    .push_ssn     (r3_age),
+    .entry_valid  (window_valid),
+    .entry_set    (window_set),
+    .entry_key    (window_key),
+    .entry_way    (window_way),
+    .entry_mask   (window_mask),
+    .entry_data   (window_data),
+    .entry_ssn    (window_ssn),
+    .retired_data (window_retired_data)
+  );
+
+  // cycle 3: candidates
+  logic                          r5_write_valid;
+  logic [SET_W-1:0]              r5_write_set;
+  logic [WAY_W-1:0]              r5_write_way;
+  logic [WAYS-1:0][KEY_W-1:0]    tag_key;
+  logic [WAYS-1:0][MASK_W-1:0]   tag_mask;
+  logic [WAYS-1:0][SSN_W-1:0]    tag_ssn;
+  logic [WAYS-1:0]               excluded;
+  logic [WAYS-1:0]               way_present;
+  logic [WAYS-1:0]               way_live;
+  logic [WAYS-1:0]               way_same;
+  logic [WINDOW-1:0]             window_present;
+  logic [WINDOW-1:0]             window_live;
+  logic [WINDOW-1:0]             window_same;
+  logic [CANDIDATES-1:0]         older_hit;
+  logic [CANDIDATES-1:0][SLOT_W-1:0] distance;
+  logic [CANDIDATES-1:0][MASK_W-1:0] candidate_mask;
+
+  // a way's sram copy is skipped while r4 waits to write it (stale) and on the edge r5 writes it
+  // (unknown), because the window holds the merged words of both
+  for (genvar w = 0; w < WAYS; w++) begin : g_way_candidate
+    assign tag_key[w] = tag_rdata[w][TAG_WORD_W-1 -: KEY_W];
+    assign tag_mask[w] = tag_rdata[w][SSN_W +: MASK_W];
+    assign tag_ssn[w] = tag_rdata[w][SSN_W-1:0];
+    assign excluded[w] = (r4_write_valid & (r4_write_set == r3_set) & (r4_write_way == WAY_W'(w)))
+                       | (r5_write_valid & (r5_write_set == r3_set) & (r5_write_way == WAY_W'(w)));
+    assign way_present[w] = r3_state_valid[w] & ~excluded[w];
+    assign way_live[w] = live_b[r3_state_slot[w]];
+    assign candidate_mask[WINDOW+w] = tag_mask[w];
+
+    sgf_candidate u_candidate (
+      .present    (way_present[w]),
+      .entry_key  (tag_key[w]),
+      .entry_ssn  (tag_ssn[w]),
+      .entry_live (way_live[w]),
+      .key        (r3_key),
+      .age        (r3_age),
+      .same_store (way_same[w]),
+      .older_hit  (older_hit[WINDOW+w]),
+      .distance   (distance[WINDOW+w])
+    );
+  end
+
+  for (genvar i = 0; i < WINDOW; i++) begin : g_window_candidate
+    assign window_present[i] = window_valid[i] & (window_set[i] == r3_set);
+    assign window_live[i] = live_b[window_ssn[i][SLOT_W-1:0]];
+    assign candidate_mask[i] = window_mask[i];
+
+    sgf_candidate u_candidate (
+      .present    (window_present[i]),
+      .entry_key  (window_key[i]),
+      .entry_ssn  (window_ssn[i]),
+      .entry_live (window_live[i]),
+      .key        (r3_key),
+      .age        (r3_age),
+      .same_store (window_same[i]),
+      .older_hit  (older_hit[i]),
+      .distance   (distance[i])
+    );
+  end
+
+  // cycle 3: insert decision, dropped when its own slot is freed now
+  logic r3_insert;
+  logic r3_lookup;
+
+  assign r3_insert = r3_valid & r3_store & ~free_b[r3_age[SLOT_W-1:0]];
+  assign r3_lookup = r3_valid & ~r3_store;
+
+  sgf_bank_insert u_insert (
+    .insert      (r3_insert),
+    .window_same (window_same),
+    .window_way  (window_way),
+    .window_mask (window_mask),
+    .window_data (window_data),
+    .way_same    (way_same),
+    .way_valid   (r3_state_valid),
+    .way_mask    (tag_mask),
+    .way_data    (data_rdata),
+    .new_mask    (r3_mask),
+    .new_data    (r3_data),
+    .write       (insert_write),
+    .write_way   (insert_way),
+    .write_mask  (insert_mask),
+    .write_data  (insert_data),
+    .spill       (insert_spill)
+  );
+
+  // spilled slots
+  logic [SLOTS-1:0] spilled;
+  logic [SLOTS-1:0] spill_set;
+
+  always_comb begin
+    spill_set = '0;
+    spill_set[r3_age[SLOT_W-1:0]] = insert_spill;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spilled <= '0;
+    end else begin
+      spilled <= (spilled | spill_set | ({SLOTS{mbist_start}} & live_b)) & ~free_b;
+    end
+  end
+
+  // cycle 3: replay
+  logic lookup_replay;
+
+  sgf_replay u_replay (
+    .spilled (spilled),
+    .live    (live_b),
+    .head    (head_b),
+    .age     (r3_age),
+    .replay  (lookup_replay)
+  );
+
+  // r4 insert write
+  logic r4_write_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r4_write_valid <= 1'b0;
+    end else begin
+      r4_write_valid <= insert_write;
+    end
+  end
+
+  sgf_clock_gate u_r4_write_gate (
+    .clk         (clk),
+    .enable      (insert_write),
+    .test_enable (scan_en),
+    .gated_clk   (r4_write_clk)
+  );
+
+  always_ff @(posedge r4_write_clk) begin
+    r4_write_set <= r3_set;
+    r4_write_way <= insert_way;
+    r4_write_key <= r3_key;
+    r4_write_mask <= insert_mask;
+    r4_write_data <= insert_data;
+    r4_write_ssn <= r3_age;
+  end
+
+  // cycle 4: sram write unless freed now
+  assign r4_write_commit = r4_write_valid & ~free_b[r4_write_ssn[SLOT_W-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r5_write_valid <= 1'b0;
+    end else begin
+      r5_write_valid <= r4_write_commit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r5_write_set <= r4_write_set;
+    r5_write_way <= r4_write_way;
+  end
+
+  // r4 lookup
+  logic                              r4_lookup_valid;
+  logic [LANE_W-1:0]                 r4_lookup_lane;
+  logic [LANE_TAG_W-1:0]             r4_lookup_lane_tag;
+  logic                              r4_lookup_replay;
+  logic [CANDIDATES-1:0]             r4_lookup_hit;
+  logic [CANDIDATES-1:0][SLOT_W-1:0] r4_lookup_distance;
+  logic [CANDIDATES-1:0][MASK_W-1:0] r4_lookup_mask;
+  logic [WAYS-1:0][DATA_W-1:0]       r4_lookup_way_data;
+  logic                              r4_lookup_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r4_lookup_valid <= 1'b0;
+    end else begin
+      r4_lookup_valid <= r3_lookup;
+    end
+  end
+
+  sgf_clock_gate u_r4_lookup_gate (
+    .clk         (clk),
+    .enable      (r3_lookup),
+    .test_enable (scan_en),
+    .gated_clk   (r4_lookup_clk)
+  );
+
+  always_ff @(posedge r4_lookup_clk) begin
+    r4_lookup_lane <= r3_lane;
+    r4_lookup_lane_tag <= r3_lane_tag;
+    r4_lookup_replay <= lookup_replay;
+    r4_lookup_hit <= older_hit;
+    r4_lookup_distance <= distance;
+    r4_lookup_mask <= candidate_mask;
+    r4_lookup_way_data <= data_rdata;
+  end
+
+  // cycle 4: youngest older candidate per byte
+  logic [MASK_W-1:0][CANDIDATES-1:0] byte_select;
+  logic [MASK_W-1:0]                 byte_found;
+
+  sgf_age_select u_age_select (
+    .hit      (r4_lookup_hit),
+    .distance (r4_lookup_distance),
+    .mask     (r4_lookup_mask),
+    .select   (byte_select),
+    .found    (byte_found)
+  );
+
+  // r5 lookup
+  logic                              r5_lookup_valid;
+  logic [LANE_W-1:0]                 r5_lookup_lane;
+  logic [LANE_TAG_W-1:0]             r5_lookup_lane_tag;
+  logic                              r5_lookup_replay;
+  logic [MASK_W-1:0][CANDIDATES-1:0] r5_lookup_select;
+  logic [MASK_W-1:0]                 r5_lookup_found;
+  logic [WAYS-1:0][DATA_W-1:0]       r5_lookup_way_data;
+  logic                              r5_lookup_shifted;
+  logic                              r5_lookup_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r5_lookup_valid <= 1'b0;
+    end else begin
+      r5_lookup_valid <= r4_lookup_valid;
+    end
+  end
+
+  sgf_clock_gate u_r5_lookup_gate (
+    .clk         (clk),
+    .enable      (r4_lookup_valid),
+    .test_enable (scan_en),
+    .gated_clk   (r5_lookup_clk)
+  );
+
+  always_ff @(posedge r5_lookup_clk) begin
+    r5_lookup_lane <= r4_lookup_lane;
+    r5_lookup_lane_tag <= r4_lookup_lane_tag;
+    r5_lookup_replay <= r4_lookup_replay;
+    r5_lookup_select <= r4_lookup_replay ? '0 : byte_select;
+    r5_lookup_found <= r4_lookup_replay ? '0 : byte_found;
+    r5_lookup_way_data <= r4_lookup_way_data;
+    r5_lookup_shifted <= insert_write;
+  end
+
+  // cycle 5: data multiplexer
+  // a push at the end of cycle 4 moves every window entry one place down, the last one into the
+  // retired register, so the window selects move with them
+  localparam int SOURCES = WINDOW + 1 + WAYS;
+
+  logic [SOURCES-1:0][DATA_W-1:0] source_data;
+  logic [DATA_W-1:0]              lookup_data;
+
+  assign source_data = {r5_lookup_way_data, window_retired_data, window_data};
+
+  for (genvar b = 0; b < MASK_W; b++) begin : g_byte_mux
+    logic [WINDOW-1:0]          window_select;
+    logic [WAYS-1:0]            way_select;
+    logic [SOURCES-1:0]         source_select;
+    logic [SOURCES-1:0][7:0]    byte_source;
+
+    assign window_select = r5_lookup_select[b][WINDOW-1:0];
+    assign way_select = r5_lookup_select[b][CANDIDATES-1:WINDOW];
+    assign source_select = r5_lookup_shifted ? {way_select, window_select, 1'b0} : {way_select, 1'b0, window_select};
+
+    for (genvar i = 0; i < SOURCES; i++) begin : g_source
+      assign byte_source[i] = {8{source_select[i]}} & source_data[i][8*b +: 8];
+    end
+
+    always_comb begin
+      lookup_data[8*b +: 8] = '0;
+      for (int i = 0; i < SOURCES; i++) begin
+        lookup_data[8*b +: 8] = lookup_data[8*b +: 8] | byte_source[i];
+      end
+    end
+  end
+
+  // bank output register, all zero between responses
+  logic output_clk;
+
+  sgf_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (~rst_n | r5_lookup_valid | rsp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (!rst_n || !r5_lookup_valid) begin
+      rsp_valid <= 1'b0;
+      rsp_lane <= '0;
+      rsp_lane_tag <= '0;
+      rsp_data <= '0;
+      rsp_mask <= '0;
+      rsp_replay <= 1'b0;
+    end else begin
+      rsp_valid <= 1'b1;
+      rsp_lane <= r5_lookup_lane;
+      rsp_lane_tag <= r5_lookup_lane_tag;
+      rsp_data <= lookup_data;
+      rsp_mask <= r5_lookup_found;
+      rsp_replay <= r5_lookup_replay;
+    end
+  end
+
+  // mbist
+  sgf_mbist u_mbist (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (mbist_start),
+    .read_word (array_rdata),
+    .active    (mbist_active),
+    .ren       (bist_ren),
+    .wen       (bist_wen),
+    .address   (bist_address),
+    .value     (bist_value),
+    .done      (mbist_done),
+    .fail      (mbist_fail)
+  );
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(req_valid && (mbist_active || mbist_start)));
+      assert (!(mbist_active && (r3_valid || r4_write_valid || r4_lookup_valid)));
+      assert (!(insert_write && insert_spill));
+    end
+    if (rst_n && r4_lookup_valid) begin
+      for (int b = 0; b < MASK_W; b++) begin
+        assert ((byte_select[b] & (byte_select[b] - 1'b1)) == '0);
+        assert (byte_found[b] == (byte_select[b] != '0));
+      end
+    end
+  end
+
+endmodule
