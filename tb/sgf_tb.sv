@@ -9,7 +9,8 @@
 //                                    squashed SSNs are withdrawn from the next cycle
 //   step [N]                         end the current cycle (N cycles, default 1)
 //   drain                            run until every queue is empty and every response is out
-//   expect LANE TAG REPLAY MASK DATA the response to the lookup with TAG on LANE must be this
+//   expect LANE TAG REPLAY MASK DATA the next response with TAG on LANE must be this; give it before
+//                                    that response is due, normally in the cycle of the lookup
 //   reset                            core reset, after which the head is 0 again
 //
 // ADDR is a doubleword address, or bBANK.sSET.kKEY, which builds the address of that bank and set
@@ -1333,7 +1334,7 @@ module sgf_tb;
     int bank_b;
     int bank_c;
 
-    // the review's sequence: stores 0 to 10, the insert of 10 loses to three lanes
+    // DR-2 of the design review: stores 0 to 10, the insert of 10 loses to three lanes
     for (int i = 0; i < 10; i++) begin
       s = stim.allocate_store();
       stim.push_insert(i % LANES, stim.random_address_in(i % BANKS), s, 8'hff, stim.random_data());
