@@ -292,9 +292,11 @@ module mesquite_sgf
   );
 
   // live set
-  logic [SLOTS-1:0] live_vec;
-  logic [SSN_W-1:0] live_head;
-  logic [SLOTS-1:0] free_vec;
+  logic [SLOTS-1:0]  live_vec;
+  logic [SSN_W-1:0]  live_head;
+  logic              free_valid;
+  logic [SLOT_W-1:0] free_first;
+  logic [SLOT_W-1:0] free_last;
 
   sgf_live_set u_live_set (
     .clk          (group_clk[0]),
@@ -307,7 +309,9 @@ module mesquite_sgf
     .insert_slot  (insert_slot),
     .live_vec     (live_vec),
     .live_head    (live_head),
-    .free_vec     (free_vec)
+    .free_valid   (free_valid),
+    .free_first   (free_first),
+    .free_last    (free_last)
   );
 
   // request crossbar
@@ -325,7 +329,9 @@ module mesquite_sgf
   sgf_req_xbar u_req_xbar (
     .clk               (group_clk[0]),
     .rst_n             (core_rst_n),
-    .free_vec          (free_vec),
+    .free_valid        (free_valid),
+    .free_first        (free_first),
+    .free_last         (free_last),
     .head_valid        (head_valid),
     .head_store        (head_store),
     .head_wait         (head_wait),
@@ -384,7 +390,9 @@ module mesquite_sgf
     .req_lane_tag (bank_req_lane_tag[0*LANE_TAG_W +: LANE_TAG_W]),
     .live_vec     (live_vec),
     .live_head    (live_head),
-    .free_vec     (free_vec),
+    .free_valid   (free_valid),
+    .free_first   (free_first),
+    .free_last    (free_last),
     .rsp_valid    (bank_rsp_valid[0]),
     .rsp_lane     (bank_rsp_lane[0*LANE_W +: LANE_W]),
     .rsp_lane_tag (bank_rsp_lane_tag[0*LANE_TAG_W +: LANE_TAG_W]),
@@ -415,7 +423,9 @@ module mesquite_sgf
     .req_lane_tag (bank_req_lane_tag[1*LANE_TAG_W +: LANE_TAG_W]),
     .live_vec     (live_vec),
     .live_head    (live_head),
-    .free_vec     (free_vec),
+    .free_valid   (free_valid),
+    .free_first   (free_first),
+    .free_last    (free_last),
     .rsp_valid    (bank_rsp_valid[1]),
     .rsp_lane     (bank_rsp_lane[1*LANE_W +: LANE_W]),
     .rsp_lane_tag (bank_rsp_lane_tag[1*LANE_TAG_W +: LANE_TAG_W]),
@@ -446,7 +456,9 @@ module mesquite_sgf
     .req_lane_tag (bank_req_lane_tag[2*LANE_TAG_W +: LANE_TAG_W]),
     .live_vec     (live_vec),
     .live_head    (live_head),
-    .free_vec     (free_vec),
+    .free_valid   (free_valid),
+    .free_first   (free_first),
+    .free_last    (free_last),
     .rsp_valid    (bank_rsp_valid[2]),
     .rsp_lane     (bank_rsp_lane[2*LANE_W +: LANE_W]),
     .rsp_lane_tag (bank_rsp_lane_tag[2*LANE_TAG_W +: LANE_TAG_W]),
@@ -477,7 +489,9 @@ module mesquite_sgf
     .req_lane_tag (bank_req_lane_tag[3*LANE_TAG_W +: LANE_TAG_W]),
     .live_vec     (live_vec),
     .live_head    (live_head),
-    .free_vec     (free_vec),
+    .free_valid   (free_valid),
+    .free_first   (free_first),
+    .free_last    (free_last),
     .rsp_valid    (bank_rsp_valid[3]),
     .rsp_lane     (bank_rsp_lane[3*LANE_W +: LANE_W]),
     .rsp_lane_tag (bank_rsp_lane_tag[3*LANE_TAG_W +: LANE_TAG_W]),
@@ -508,7 +522,9 @@ module mesquite_sgf
     .req_lane_tag (bank_req_lane_tag[4*LANE_TAG_W +: LANE_TAG_W]),
     .live_vec     (live_vec),
     .live_head    (live_head),
-    .free_vec     (free_vec),
+    .free_valid   (free_valid),
+    .free_first   (free_first),
+    .free_last    (free_last),
     .rsp_valid    (bank_rsp_valid[4]),
     .rsp_lane     (bank_rsp_lane[4*LANE_W +: LANE_W]),
     .rsp_lane_tag (bank_rsp_lane_tag[4*LANE_TAG_W +: LANE_TAG_W]),
@@ -539,7 +555,9 @@ module mesquite_sgf
     .req_lane_tag (bank_req_lane_tag[5*LANE_TAG_W +: LANE_TAG_W]),
     .live_vec     (live_vec),
     .live_head    (live_head),
-    .free_vec     (free_vec),
+    .free_valid   (free_valid),
+    .free_first   (free_first),
+    .free_last    (free_last),
     .rsp_valid    (bank_rsp_valid[5]),
     .rsp_lane     (bank_rsp_lane[5*LANE_W +: LANE_W]),
     .rsp_lane_tag (bank_rsp_lane_tag[5*LANE_TAG_W +: LANE_TAG_W]),
@@ -570,7 +588,9 @@ module mesquite_sgf
     .req_lane_tag (bank_req_lane_tag[6*LANE_TAG_W +: LANE_TAG_W]),
     .live_vec     (live_vec),
     .live_head    (live_head),
-    .free_vec     (free_vec),
+    .free_valid   (free_valid),
+    .free_first   (free_first),
+    .free_last    (free_last),
     .rsp_valid    (bank_rsp_valid[6]),
     .rsp_lane     (bank_rsp_lane[6*LANE_W +: LANE_W]),
     .rsp_lane_tag (bank_rsp_lane_tag[6*LANE_TAG_W +: LANE_TAG_W]),
@@ -601,7 +621,9 @@ module mesquite_sgf
     .req_lane_tag (bank_req_lane_tag[7*LANE_TAG_W +: LANE_TAG_W]),
     .live_vec     (live_vec),
     .live_head    (live_head),
-    .free_vec     (free_vec),
+    .free_valid   (free_valid),
+    .free_first   (free_first),
+    .free_last    (free_last),
     .rsp_valid    (bank_rsp_valid[7]),
     .rsp_lane     (bank_rsp_lane[7*LANE_W +: LANE_W]),
     .rsp_lane_tag (bank_rsp_lane_tag[7*LANE_TAG_W +: LANE_TAG_W]),

@@ -10,8 +10,8 @@ module sgf_age_select
 
   localparam int CANDIDATES = WINDOW + WAYS;
 
-  // candidate i beats candidate j when nearer; on equal distance the lower index wins,
-  // which is the newer window entry and then the way copy
+  // Candidate i beats candidate j when nearer. On equal distance the lower index wins, so the
+  // window entry of a location wins over its way copy, and one compare serves each pair.
   logic [CANDIDATES-1:0][CANDIDATES-1:0] beats;
 
   for (genvar i = 0; i < CANDIDATES; i++) begin : g_row
@@ -19,7 +19,7 @@ module sgf_age_select
       if (i < j) begin : g_lower
         assign beats[i][j] = distance[i] <= distance[j];
       end else if (i > j) begin : g_higher
-        assign beats[i][j] = distance[i] < distance[j];
+        assign beats[i][j] = ~beats[j][i];
       end else begin : g_self
         assign beats[i][j] = 1'b1;
       end

@@ -15,7 +15,9 @@ module sgf_bank
   input  logic [LANE_TAG_W-1:0]  req_lane_tag,
   input  logic [SLOTS-1:0]       live_vec,
   input  logic [SSN_W-1:0]       live_head,
-  input  logic [SLOTS-1:0]       free_vec,
+  input  logic                   free_valid,
+  input  logic [SLOT_W-1:0]      free_first,
+  input  logic [SLOT_W-1:0]      free_last,
   output logic                   rsp_valid,
   output logic [LANE_W-1:0]      rsp_lane,
   output logic [LANE_TAG_W-1:0]  rsp_lane_tag,
@@ -42,19 +44,41 @@ module sgf_bank
   assign scan_out = '0;
 
   // live set copies
-  logic [SLOTS-1:0] live_b;
-  logic [SSN_W-1:0] head_b;
-  logic [SLOTS-1:0] free_b;
+  logic [SLOTS-1:0]  live_b;
+  logic [SSN_W-1:0]  head_b;
+  logic              free_valid_b;
+  logic [SLOT_W-1:0] free_first_b;
+  logic [SLOT_W-1:0] free_last_b;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       live_b <= '0;
       head_b <= '0;
-      free_b <= '0;
+      free_valid_b <= 1'b0;
+      free_first_b <= '0;
+      free_last_b <= '0;
     end else begin
       live_b <= live_vec;
       head_b <= live_head;
-      free_b <= free_vec;
+      free_valid_b <= free_valid;
+      free_first_b <= free_first;
+      free_last_b <= free_last;
+    end
+  end
+
+  // free range, and the 64 slots decoded once for the spill marks
+  logic              free_wrap_b;
+  logic [SLOT_W-1:0] free_first_n;
+  logic [SLOT_W-1:0] free_last_n;
+  logic [SLOTS-1:0]  freed_slots;
+
+  assign free_wrap_b = free_first_b > free_last_b;
+  assign free_first_n = ~free_first_b;
+  assign free_last_n = ~free_last_b;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      freed_slots[s] = freed_now(SLOT_W'(s));
     end
   end
 
@@ -101,7 +125,7 @@ module sgf_bank
   // cycle 2: an insert that waited in its queue is older than a free seen now
   logic r2_drop;
 
-  assign r2_drop = r2_store & r2_waited & free_b[r2_age[SLOT_W-1:0]];
+  assign r2_drop = r2_store & r2_waited & freed_now(r2_age[SLOT_W-1:0]);
 
   // r3
   logic                  r3_valid;
@@ -113,10 +137,10 @@ module sgf_bank
   logic [SSN_W-1:0]      r3_age;
   logic [LANE_W-1:0]     r3_lane;
   logic [LANE_TAG_W-1:0] r3_lane_tag;
-  logic [WAYS-1:0]             r3_state_valid;
-  logic [WAYS-1:0][SLOT_W-1:0] r3_state_slot;
-  logic [WAYS-1:0]             next_state_valid;
-  logic [WAYS-1:0][SLOT_W-1:0] next_state_slot;
+  logic [WAYS-1:0]       r3_state_valid;
+  logic [WAYS-1:0]       next_state_valid;
+  logic                  r3_insert;
+  logic                  r3_lookup;
   logic                  r3_clk;
 
   always_ff @(posedge clk) begin
@@ -144,7 +168,6 @@ module sgf_bank
     r3_lane <= r2_lane;
     r3_lane_tag <= r2_lane_tag;
     r3_state_valid <= next_state_valid;
-    r3_state_slot <= next_state_slot;
   end
 
   // arrays
@@ -224,76 +247,105 @@ module sgf_bank
   logic [WINDOW-1:0][MASK_W-1:0] window_mask;
   logic [WINDOW-1:0][DATA_W-1:0] window_data;
   logic [WINDOW-1:0][SSN_W-1:0]  window_ssn;
-  logic [DATA_W-1:0]             window_retired_data;
+  logic [WINDOW-1:0]             window_freed;
+  logic [WINDOW-1:0]             window_same;
 
   sgf_way_state u_way_state (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .clear      (mbist_start),
-    .free_vec   (free_b),
+    .free_valid (free_valid_b),
+    .free_first (free_first_b),
+    .free_last  (free_last_b),
+    .insert     (r3_insert),
     .write      (insert_write),
     .write_set  (r3_set),
     .write_way  (insert_way),
     .write_slot (r3_age[SLOT_W-1:0]),
     .read_set   (r2_set),
-    .read_valid (next_state_valid),
-    .read_slot  (next_state_slot)
+    .read_valid (next_state_valid)
   );
 
   // window
   sgf_window u_window (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .clear        (mbist_start),
-    .free_vec     (free_b),
-    .push         (insert_write),
-    .push_set     (r3_set),
-    .push_key     (r3_key),
-    .push_way     (insert_way),
-    .push_mask    (insert_mask),
-    .push_data    (insert_data),
-    .push_ssn     (r3_age),
-    .entry_valid  (window_valid),
-    .entry_set    (window_set),
-    .entry_key    (window_key),
-    .entry_way    (window_way),
-    .entry_mask   (window_mask),
-    .entry_data   (window_data),
-    .entry_ssn    (window_ssn),
-    .retired_data (window_retired_data)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .clear         (mbist_start),
+    .free_valid    (free_valid_b),
+    .free_first    (free_first_b),
+    .free_last     (free_last_b),
+    .push          (insert_write),
+    .push_set      (r3_set),
+    .push_key      (r3_key),
+    .push_way      (insert_way),
+    .push_mask     (insert_mask),
+    .push_data     (insert_data),
+    .push_ssn      (r3_age),
+    .push_replaces (window_same),
+    .entry_valid   (window_valid),
+    .entry_set     (window_set),
+    .entry_key     (window_key),
+    .entry_way     (window_way),
+    .entry_mask    (window_mask),
+    .entry_data    (window_data),
+    .entry_ssn     (window_ssn),
+    .entry_freed   (window_freed)
   );
 
   // cycle 3: candidates
   logic                          r5_write_valid;
   logic [SET_W-1:0]              r5_write_set;
   logic [WAY_W-1:0]              r5_write_way;
+  logic [SLOT_W-1:0]             r5_write_slot;
   logic [WAYS-1:0][KEY_W-1:0]    tag_key;
   logic [WAYS-1:0][MASK_W-1:0]   tag_mask;
   logic [WAYS-1:0][SSN_W-1:0]    tag_ssn;
+  logic                          r4_same_set;
+  logic                          r5_same_set;
+  logic [WAYS-1:0]               r4_writes_way;
+  logic [WAYS-1:0]               r5_writes_way;
   logic [WAYS-1:0]               excluded;
+  logic [WAYS-1:0][SLOT_W-1:0]   way_slot;
+  logic [WAYS-1:0]               way_freed;
   logic [WAYS-1:0]               way_present;
   logic [WAYS-1:0]               way_live;
   logic [WAYS-1:0]               way_same;
   logic [WINDOW-1:0]             window_present;
   logic [WINDOW-1:0]             window_live;
-  logic [WINDOW-1:0]             window_same;
   logic [CANDIDATES-1:0]         older_hit;
   logic [CANDIDATES-1:0][SLOT_W-1:0] distance;
-  logic [CANDIDATES-1:0][MASK_W-1:0] candidate_mask;
 
-  // a way's sram copy is skipped while r4 waits to write it (stale) and on the edge r5 writes it
-  // (unknown), because the window holds the merged words of both
+  // A way's sram copy is skipped while r4 waits to write it (stale) and on the edge r5 writes it
+  // (unknown), because the window holds the merged words of both. The slot of a valid way is the
+  // one in its tag word, or that of the r4 or r5 insert while the way is skipped.
+  assign r4_same_set = r4_write_valid & (r4_write_set == r3_set);
+  assign r5_same_set = r5_write_valid & (r5_write_set == r3_set);
+
   for (genvar w = 0; w < WAYS; w++) begin : g_way_candidate
     assign tag_key[w] = tag_rdata[w][TAG_WORD_W-1 -: KEY_W];
     assign tag_mask[w] = tag_rdata[w][SSN_W +: MASK_W];
     assign tag_ssn[w] = tag_rdata[w][SSN_W-1:0];
-    assign excluded[w] = (r4_write_valid & (r4_write_set == r3_set) & (r4_write_way == WAY_W'(w)))
-                       | (r5_write_valid & (r5_write_set == r3_set) & (r5_write_way == WAY_W'(w)));
+    assign r4_writes_way[w] = r4_same_set & (r4_write_way == WAY_W'(w));
+    assign r5_writes_way[w] = r5_same_set & (r5_write_way == WAY_W'(w));
+    assign excluded[w] = r4_writes_way[w] | r5_writes_way[w];
     assign way_present[w] = r3_state_valid[w] & ~excluded[w];
-    assign way_live[w] = live_b[r3_state_slot[w]];
-    assign candidate_mask[WINDOW+w] = tag_mask[w];
+
+    always_comb begin
+      if (r4_writes_way[w]) begin
+        way_slot[w] = r4_write_ssn[SLOT_W-1:0];
+      end else if (r5_writes_way[w]) begin
+        way_slot[w] = r5_write_slot;
+      end else begin
+        way_slot[w] = tag_ssn[w][SLOT_W-1:0];
+      end
+    end
+
+    // every valid entry is live except in the cycle its slot is freed, so the free test
+    // stands in for the live bit
+    assign way_freed[w] = freed_now(way_slot[w]);
+    assign way_live[w] = ~way_freed[w];
 
     sgf_candidate u_candidate (
       .present    (way_present[w]),
@@ -310,8 +362,7 @@ module sgf_bank
 
   for (genvar i = 0; i < WINDOW; i++) begin : g_window_candidate
     assign window_present[i] = window_valid[i] & (window_set[i] == r3_set);
-    assign window_live[i] = live_b[window_ssn[i][SLOT_W-1:0]];
-    assign candidate_mask[i] = window_mask[i];
+    assign window_live[i] = ~window_freed[i];
 
     sgf_candidate u_candidate (
       .present    (window_present[i]),
@@ -326,12 +377,14 @@ module sgf_bank
     );
   end
 
-  // cycle 3: insert decision, dropped when its own slot is freed now
-  logic r3_insert;
-  logic r3_lookup;
+  // cycle 3: insert decision, dropped when its own slot is freed now; a way freed now counts
+  // as free, so inserts and lookups see the same commits and squashes
+  logic [WAYS-1:0] way_taken;
 
-  assign r3_insert = r3_valid & r3_store & ~free_b[r3_age[SLOT_W-1:0]];
+  assign r3_insert = r3_valid & r3_store & ~freed_now(r3_age[SLOT_W-1:0]);
   assign r3_lookup = r3_valid & ~r3_store;
+
+  assign way_taken = r3_state_valid & ~way_freed;
 
   sgf_bank_insert u_insert (
     .insert      (r3_insert),
@@ -340,7 +393,7 @@ module sgf_bank
     .window_mask (window_mask),
     .window_data (window_data),
     .way_same    (way_same),
-    .way_valid   (r3_state_valid),
+    .way_valid   (way_taken),
     .way_mask    (tag_mask),
     .way_data    (data_rdata),
     .new_mask    (r3_mask),
@@ -365,7 +418,7 @@ module sgf_bank
     if (!rst_n) begin
       spilled <= '0;
     end else begin
-      spilled <= (spilled | spill_set | ({SLOTS{mbist_start}} & live_b)) & ~free_b;
+      spilled <= (spilled | spill_set | ({SLOTS{mbist_start}} & live_b)) & ~freed_slots;
     end
   end
 
@@ -408,7 +461,7 @@ module sgf_bank
   end
 
   // cycle 4: sram write unless freed now
-  assign r4_write_commit = r4_write_valid & ~free_b[r4_write_ssn[SLOT_W-1:0]];
+  assign r4_write_commit = r4_write_valid & ~freed_now(r4_write_ssn[SLOT_W-1:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -421,6 +474,7 @@ module sgf_bank
   always_ff @(posedge clk) begin
     r5_write_set <= r4_write_set;
     r5_write_way <= r4_write_way;
+    r5_write_slot <= r4_write_ssn[SLOT_W-1:0];
   end
 
   // r4 lookup
@@ -430,7 +484,7 @@ module sgf_bank
   logic                              r4_lookup_replay;
   logic [CANDIDATES-1:0]             r4_lookup_hit;
   logic [CANDIDATES-1:0][SLOT_W-1:0] r4_lookup_distance;
-  logic [CANDIDATES-1:0][MASK_W-1:0] r4_lookup_mask;
+  logic [WAYS-1:0][MASK_W-1:0]       r4_lookup_way_mask;
   logic [WAYS-1:0][DATA_W-1:0]       r4_lookup_way_data;
   logic                              r4_lookup_clk;
 
@@ -455,32 +509,47 @@ module sgf_bank
     r4_lookup_replay <= lookup_replay;
     r4_lookup_hit <= older_hit;
     r4_lookup_distance <= distance;
-    r4_lookup_mask <= candidate_mask;
+    r4_lookup_way_mask <= tag_mask;
     r4_lookup_way_data <= data_rdata;
   end
 
-  // cycle 4: youngest older candidate per byte
+  // Cycle 4: youngest older candidate per byte, and its data. The window entries change only
+  // on a push at the end of cycle 4, so they still hold what the lookup compared in cycle 3,
+  // and their masks and data are taken from the window directly.
   logic [MASK_W-1:0][CANDIDATES-1:0] byte_select;
   logic [MASK_W-1:0]                 byte_found;
 
   sgf_age_select u_age_select (
     .hit      (r4_lookup_hit),
     .distance (r4_lookup_distance),
-    .mask     (r4_lookup_mask),
+    .mask     ({r4_lookup_way_mask, window_mask}),
     .select   (byte_select),
     .found    (byte_found)
   );
 
+  // bytes of the selected candidates
+  logic [CANDIDATES-1:0][DATA_W-1:0] candidate_data;
+  logic [DATA_W-1:0]                 lookup_data;
+
+  assign candidate_data = {r4_lookup_way_data, window_data};
+
+  always_comb begin
+    lookup_data = '0;
+    for (int b = 0; b < MASK_W; b++) begin
+      for (int i = 0; i < CANDIDATES; i++) begin
+        lookup_data[8*b +: 8] = lookup_data[8*b +: 8] | ({8{byte_select[b][i]}} & candidate_data[i][8*b +: 8]);
+      end
+    end
+  end
+
   // r5 lookup
-  logic                              r5_lookup_valid;
-  logic [LANE_W-1:0]                 r5_lookup_lane;
-  logic [LANE_TAG_W-1:0]             r5_lookup_lane_tag;
-  logic                              r5_lookup_replay;
-  logic [MASK_W-1:0][CANDIDATES-1:0] r5_lookup_select;
-  logic [MASK_W-1:0]                 r5_lookup_found;
-  logic [WAYS-1:0][DATA_W-1:0]       r5_lookup_way_data;
-  logic                              r5_lookup_shifted;
-  logic                              r5_lookup_clk;
+  logic                  r5_lookup_valid;
+  logic [LANE_W-1:0]     r5_lookup_lane;
+  logic [LANE_TAG_W-1:0] r5_lookup_lane_tag;
+  logic                  r5_lookup_replay;
+  logic [MASK_W-1:0]     r5_lookup_found;
+  logic [DATA_W-1:0]     r5_lookup_data;
+  logic                  r5_lookup_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -501,42 +570,8 @@ module sgf_bank
     r5_lookup_lane <= r4_lookup_lane;
     r5_lookup_lane_tag <= r4_lookup_lane_tag;
     r5_lookup_replay <= r4_lookup_replay;
-    r5_lookup_select <= r4_lookup_replay ? '0 : byte_select;
     r5_lookup_found <= r4_lookup_replay ? '0 : byte_found;
-    r5_lookup_way_data <= r4_lookup_way_data;
-    r5_lookup_shifted <= insert_write;
-  end
-
-  // cycle 5: data multiplexer
-  // a push at the end of cycle 4 moves every window entry one place down, the last one into the
-  // retired register, so the window selects move with them
-  localparam int SOURCES = WINDOW + 1 + WAYS;
-
-  logic [SOURCES-1:0][DATA_W-1:0] source_data;
-  logic [DATA_W-1:0]              lookup_data;
-
-  assign source_data = {r5_lookup_way_data, window_retired_data, window_data};
-
-  for (genvar b = 0; b < MASK_W; b++) begin : g_byte_mux
-    logic [WINDOW-1:0]          window_select;
-    logic [WAYS-1:0]            way_select;
-    logic [SOURCES-1:0]         source_select;
-    logic [SOURCES-1:0][7:0]    byte_source;
-
-    assign window_select = r5_lookup_select[b][WINDOW-1:0];
-    assign way_select = r5_lookup_select[b][CANDIDATES-1:WINDOW];
-    assign source_select = r5_lookup_shifted ? {way_select, window_select, 1'b0} : {way_select, 1'b0, window_select};
-
-    for (genvar i = 0; i < SOURCES; i++) begin : g_source
-      assign byte_source[i] = {8{source_select[i]}} & source_data[i][8*b +: 8];
-    end
-
-    always_comb begin
-      lookup_data[8*b +: 8] = '0;
-      for (int i = 0; i < SOURCES; i++) begin
-        lookup_data[8*b +: 8] = lookup_data[8*b +: 8] | byte_source[i];
-      end
-    end
+    r5_lookup_data <= r4_lookup_replay ? '0 : lookup_data;
   end
 
   // bank output register, all zero between responses
@@ -561,7 +596,7 @@ module sgf_bank
       rsp_valid <= 1'b1;
       rsp_lane <= r5_lookup_lane;
       rsp_lane_tag <= r5_lookup_lane_tag;
-      rsp_data <= lookup_data;
+      rsp_data <= r5_lookup_data;
       rsp_mask <= r5_lookup_found;
       rsp_replay <= r5_lookup_replay;
     end
@@ -582,12 +617,39 @@ module sgf_bank
     .fail      (mbist_fail)
   );
 
+  // A slot is freed now when it lies in the circular range [first, last] of the local free
+  // event: at or after first and not after last, or either of the two when the range wraps.
+  // Both tests are carry chains of the slot against the inverted bound.
+  function automatic logic freed_now(input logic [SLOT_W-1:0] slot);
+    logic from_first;
+    logic past_last;
+    from_first = 1'b1;
+    past_last = 1'b0;
+    for (int i = 0; i < SLOT_W; i++) begin
+      from_first = (slot[i] & free_first_n[i]) | (slot[i] & from_first) | (free_first_n[i] & from_first);
+      past_last = (slot[i] & free_last_n[i]) | (slot[i] & past_last) | (free_last_n[i] & past_last);
+    end
+    return free_valid_b & ((from_first & ~past_last) | (free_wrap_b & (from_first | ~past_last)));
+  endfunction
+
   // checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(req_valid && (mbist_active || mbist_start)));
       assert (!(mbist_active && (r3_valid || r4_write_valid || r4_lookup_valid)));
       assert (!(insert_write && insert_spill));
+    end
+    if (rst_n && r3_valid) begin
+      for (int w = 0; w < WAYS; w++) begin
+        if (way_present[w]) begin
+          assert (way_live[w] == live_b[tag_ssn[w][SLOT_W-1:0]]);
+        end
+      end
+      for (int i = 0; i < WINDOW; i++) begin
+        if (window_valid[i]) begin
+          assert (window_live[i] == live_b[window_ssn[i][SLOT_W-1:0]]);
+        end
+      end
     end
     if (rst_n && r4_lookup_valid) begin
       for (int b = 0; b < MASK_W; b++) begin

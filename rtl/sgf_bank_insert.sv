@@ -19,7 +19,6 @@ module sgf_bank_insert
   output logic                          spill
 );
 
-  logic [WINDOW-1:0] window_pick;
   logic [WAYS-1:0]   way_pick;
   logic [WAYS-1:0]   free_pick;
   logic              window_hit;
@@ -31,16 +30,6 @@ module sgf_bank_insert
   logic [WAY_W-1:0]  free_way;
   logic [MASK_W-1:0] target_mask;
   logic [DATA_W-1:0] target_data;
-
-  // newest matching window entry
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int i = 0; i < WINDOW; i++) begin
-      window_pick[i] = window_same[i] & ~seen;
-      seen = seen | window_same[i];
-    end
-  end
 
   // lowest matching way and lowest free way
   always_comb begin
@@ -68,11 +57,12 @@ module sgf_bank_insert
     window_target_way = '0;
     way_target_way = '0;
     free_way = '0;
+    // one location has at most one valid window entry
     if (window_hit) begin
       for (int i = 0; i < WINDOW; i++) begin
-        target_mask = target_mask | ({MASK_W{window_pick[i]}} & window_mask[i]);
-        target_data = target_data | ({DATA_W{window_pick[i]}} & window_data[i]);
-        window_target_way = window_target_way | ({WAY_W{window_pick[i]}} & window_way[i]);
+        target_mask = target_mask | ({MASK_W{window_same[i]}} & window_mask[i]);
+        target_data = target_data | ({DATA_W{window_same[i]}} & window_data[i]);
+        window_target_way = window_target_way | ({WAY_W{window_same[i]}} & window_way[i]);
       end
     end else if (way_hit) begin
       for (int w = 0; w < WAYS; w++) begin

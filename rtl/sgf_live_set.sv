@@ -17,7 +17,9 @@ module sgf_live_set
   // broadcast
   output logic [SLOTS-1:0]        live_vec,
   output logic [SSN_W-1:0]        live_head,
-  output logic [SLOTS-1:0]        free_vec
+  output logic                    free_valid,
+  output logic [SLOT_W-1:0]       free_first,
+  output logic [SLOT_W-1:0]       free_last
 );
 
   // input register
@@ -79,6 +81,18 @@ module sgf_live_set
     end
   end
 
+  // The slots freed in one cycle form one circular range, because a commit's slot is the
+  // last slot of a squash in the same cycle. Every holder tests its slot against the range.
+  logic              squash_frees;
+  logic              free_valid_next;
+  logic [SLOT_W-1:0] free_first_next;
+  logic [SLOT_W-1:0] free_last_next;
+
+  assign squash_frees = squash_valid_q & ~squash_distance[SSN_W-1];
+  assign free_valid_next = commit_valid_q | squash_frees;
+  assign free_first_next = squash_frees ? squash_slot : commit_ssn_q[SLOT_W-1:0];
+  assign free_last_next = head_slot - SLOT_W'(1);
+
   // state and broadcast registers, clear wins over set
   logic [SLOTS-1:0] free_next;
 
@@ -88,12 +102,27 @@ module sgf_live_set
     if (!rst_n) begin
       live_vec <= '0;
       live_head <= '0;
-      free_vec <= '0;
+      free_valid <= 1'b0;
+      free_first <= '0;
+      free_last <= '0;
     end else begin
       live_vec <= (live_vec | insert_set) & ~free_next;
       live_head <= head_next;
-      free_vec <= free_next;
+      free_valid <= free_valid_next;
+      free_first <= free_first_next;
+      free_last <= free_last_next;
     end
   end
+
+  // checks
+  logic [SLOTS-1:0] range_slots;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      range_slots[s] = free_valid_next & (SLOT_W'(SLOT_W'(s) - free_first_next) <= SLOT_W'(free_last_next - free_first_next));
+    end
+  end
+
+  free_range: assert property (@(posedge clk) disable iff (!rst_n) range_slots == free_next);
 
 endmodule

@@ -8,26 +8,29 @@ module sgf_replay
   output logic             replay
 );
 
-  logic [SSN_W-1:0]   span;
-  logic [SLOTS-1:0]   pending;
-  logic [2*SLOTS-1:0] doubled;
-  logic [SLOTS-1:0]   rotated;
-  logic [SLOTS-1:0]   older;
+  // The stores older than the lookup fill the circular slot range from the head to the slot
+  // before the lookup's age. A span of 64 or more takes every live slot, a span of 0 none.
+  logic [SSN_W-1:0]  span;
+  logic [SLOT_W-1:0] first;
+  logic [SLOT_W-1:0] last;
+  logic              wrap;
+  logic [SLOTS-1:0]  older;
 
-  // stores between the head and the lookup, span 64 or more takes every live slot
   assign span = age - head;
-
-  // rotated[k] is the slot k places after the head
-  assign pending = spilled & live;
-  assign doubled = {pending, pending};
-  assign rotated = doubled[{1'b0, head[SLOT_W-1:0]} +: SLOTS];
+  assign first = head[SLOT_W-1:0];
+  assign last = age[SLOT_W-1:0] - SLOT_W'(1);
+  assign wrap = first > last;
 
   always_comb begin
-    for (int k = 0; k < SLOTS; k++) begin
-      older[k] = span[SSN_W-1] | (SLOT_W'(k) < span[SLOT_W-1:0]);
+    for (int s = 0; s < SLOTS; s++) begin
+      logic from_first;
+      logic up_to_last;
+      from_first = SLOT_W'(s) >= first;
+      up_to_last = SLOT_W'(s) <= last;
+      older[s] = span[SSN_W-1] | ((span != '0) & (wrap ? (from_first | up_to_last) : (from_first & up_to_last)));
     end
   end
 
-  assign replay = |(rotated & older);
+  assign replay = |(spilled & live & older);
 
 endmodule

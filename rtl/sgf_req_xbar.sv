@@ -3,7 +3,9 @@ module sgf_req_xbar
 (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic [SLOTS-1:0]               free_vec,
+  input  logic                           free_valid,
+  input  logic [SLOT_W-1:0]              free_first,
+  input  logic [SLOT_W-1:0]              free_last,
 
   // lane queue heads
   input  logic [LANES-1:0]               head_valid,
@@ -40,15 +42,28 @@ module sgf_req_xbar
 );
 
   // west strip copy of the free events
-  logic [SLOTS-1:0] free_local;
+  logic              free_valid_local;
+  logic [SLOT_W-1:0] free_first_local;
+  logic [SLOT_W-1:0] free_last_local;
+  logic              free_wrap_local;
+  logic [SLOT_W-1:0] free_first_n;
+  logic [SLOT_W-1:0] free_last_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_local <= '0;
+      free_valid_local <= 1'b0;
+      free_first_local <= '0;
+      free_last_local <= '0;
     end else begin
-      free_local <= free_vec;
+      free_valid_local <= free_valid;
+      free_first_local <= free_first;
+      free_last_local <= free_last;
     end
   end
+
+  assign free_wrap_local = free_first_local > free_last_local;
+  assign free_first_n = ~free_first_local;
+  assign free_last_n = ~free_last_local;
 
   // Inserts that waited two cycles or more were accepted before the free event now
   // local, so they are dropped. A dropped head may still win its bank this cycle; the
@@ -59,10 +74,10 @@ module sgf_req_xbar
     for (int lane = 0; lane < LANES; lane++) begin
       head_drop[lane] = head_valid[lane] & head_store[lane]
                       & (head_wait[lane*WAIT_W +: WAIT_W] >= WAIT_W'(2))
-                      & free_local[head_age[lane*SSN_W +: SLOT_W]];
+                      & freed_now(head_age[lane*SSN_W +: SLOT_W]);
       tail_drop[lane] = tail_valid[lane] & tail_store[lane]
                       & (tail_wait[lane*WAIT_W +: WAIT_W] >= WAIT_W'(2))
-                      & free_local[tail_slot[lane*SLOT_W +: SLOT_W]];
+                      & freed_now(tail_slot[lane*SLOT_W +: SLOT_W]);
     end
   end
 
@@ -141,6 +156,21 @@ module sgf_req_xbar
       end
     end
   end
+
+  // A slot is freed now when it lies in the circular range [first, last] of the local free
+  // event: at or after first and not after last, or either of the two when the range wraps.
+  // Both tests are carry chains of the slot against the inverted bound.
+  function automatic logic freed_now(input logic [SLOT_W-1:0] slot);
+    logic from_first;
+    logic past_last;
+    from_first = 1'b1;
+    past_last = 1'b0;
+    for (int i = 0; i < SLOT_W; i++) begin
+      from_first = (slot[i] & free_first_n[i]) | (slot[i] & from_first) | (free_first_n[i] & from_first);
+      past_last = (slot[i] & free_last_n[i]) | (slot[i] & past_last) | (free_last_n[i] & past_last);
+    end
+    return free_valid_local & ((from_first & ~past_last) | (free_wrap_local & (from_first | ~past_last)));
+  endfunction
 
   function automatic logic older(input logic [WAIT_W-1:0] wait_a, input logic [WAIT_W-1:0] wait_b, input logic lower_lane);
     return (wait_a > wait_b) | ((wait_a == wait_b) & lower_lane);

@@ -1,80 +1,133 @@
 module sgf_way_state
   import sgf_pkg::*;
 (
-  input  logic                        clk,
-  input  logic                        rst_n,
-  input  logic                        scan_en,
-  input  logic                        clear,
-  input  logic [SLOTS-1:0]            free_vec,
-  input  logic                        write,
-  input  logic [SET_W-1:0]            write_set,
-  input  logic [WAY_W-1:0]            write_way,
-  input  logic [SLOT_W-1:0]           write_slot,
-  input  logic [SET_W-1:0]            read_set,
-  output logic [WAYS-1:0]             read_valid,
-  output logic [WAYS-1:0][SLOT_W-1:0] read_slot
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              clear,
+  input  logic              free_valid,
+  input  logic [SLOT_W-1:0] free_first,
+  input  logic [SLOT_W-1:0] free_last,
+  input  logic              insert,
+  input  logic              write,
+  input  logic [SET_W-1:0]  write_set,
+  input  logic [WAY_W-1:0]  write_way,
+  input  logic [SLOT_W-1:0] write_slot,
+  input  logic [SET_W-1:0]  read_set,
+  output logic [WAYS-1:0]   read_valid
 );
 
-  logic [SETS-1:0][WAYS-1:0]             kept;
-  logic [SETS-1:0][WAYS-1:0][SLOT_W-1:0] slot;
+  // free range, bounds inverted once for the carry chains
+  logic              free_wrap;
+  logic [SLOT_W-1:0] first_n;
+  logic [SLOT_W-1:0] last_n;
+
+  assign free_wrap = free_first > free_last;
+  assign first_n = ~free_first;
+  assign last_n = ~free_last;
+
+  // Set and way lines, decoded once. The write enable and way come late in cycle 3, so only
+  // the way lines take them.
+  logic [SETS-1:0] write_line;
+  logic [SETS-1:0] insert_line;
+  logic [SETS-1:0] read_line;
+  logic [WAYS-1:0] way_line;
+
+  always_comb begin
+    for (int s = 0; s < SETS; s++) begin
+      write_line[s] = write_set == SET_W'(s);
+      insert_line[s] = insert & write_line[s];
+      read_line[s] = read_set == SET_W'(s);
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      way_line[w] = write & (write_way == WAY_W'(w));
+    end
+  end
+
+  // Each entry has its own clock gate, so the slot flops need no hold multiplexer. The gate
+  // opens for the entries that the insert in cycle 3 could allocate (invalid or freed now),
+  // which keeps the late write decision off the gate; a merge leaves its valid entry as it is.
+  logic                      restart;
+  logic [SETS-1:0][WAYS-1:0] kept;
+
+  assign restart = ~rst_n | clear;
 
   for (genvar s = 0; s < SETS; s++) begin : g_set
-    logic [WAYS-1:0]             valid_q;
-    logic [WAYS-1:0][SLOT_W-1:0] slot_q;
-    logic [WAYS-1:0]             freed;
-    logic [WAYS-1:0]             written;
-    logic                        enable;
-    logic                        set_clk;
-
-    // entries of freed slots
     for (genvar w = 0; w < WAYS; w++) begin : g_way
-      assign freed[w] = valid_q[w] & free_vec[slot_q[w]];
-      assign written[w] = write & (write_set == SET_W'(s)) & (write_way == WAY_W'(w));
-    end
+      logic              valid_q;
+      logic [SLOT_W-1:0] slot_q;
+      logic              freed;
+      logic              written;
+      logic              entry_clk;
 
-    // the reset term keeps the clock running while the synchronous reset is applied
-    assign enable = ~rst_n | clear | (|written) | (|freed);
+      assign freed = valid_q & free_valid & in_free_range(slot_q, first_n, last_n, free_wrap);
+      assign written = write_line[s] & way_line[w];
 
-    sgf_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (enable),
-      .test_enable (scan_en),
-      .gated_clk   (set_clk)
-    );
+      // the restart term keeps the clock running while the entry is cleared
+      sgf_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (restart | freed | (insert_line[s] & ~valid_q)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
 
-    always_ff @(posedge set_clk) begin
-      if (!rst_n || clear) begin
-        valid_q <= '0;
-      end else begin
-        valid_q <= (valid_q | written) & ~(freed & ~written);
+      // an allocation wins over a free of the old slot in the same cycle
+      always_ff @(posedge entry_clk) begin
+        if (restart) begin
+          valid_q <= 1'b0;
+        end else begin
+          valid_q <= written;
+        end
       end
-    end
 
-    always_ff @(posedge set_clk) begin
-      for (int w = 0; w < WAYS; w++) begin
-        if (written[w]) begin
-          slot_q[w] <= write_slot;
+      always_ff @(posedge entry_clk) begin
+        slot_q <= write_slot;
+      end
+
+      assign kept[s][w] = valid_q & ~freed;
+
+      // checks
+      always_ff @(posedge clk) begin
+        if (rst_n && written) begin
+          assert (insert_line[s]);
+          assert (!valid_q || freed || slot_q == write_slot);
         end
       end
     end
-
-    assign kept[s] = valid_q & ~freed;
-    assign slot[s] = slot_q;
   end
 
-  // read port: the set as it will be after this cycle's write and frees
-  logic [WAYS-1:0]             stored_valid;
-  logic [WAYS-1:0][SLOT_W-1:0] stored_slot;
-  logic [WAYS-1:0]             bypass;
+  // Read port: valid bits of the set as they will be after this cycle's write and frees, as an
+  // and-or through the shared set lines. The slots of the set come from the tag arrays.
+  logic [WAYS-1:0] stored_valid;
+  logic [WAYS-1:0] bypass;
 
-  assign stored_valid = kept[read_set];
-  assign stored_slot = slot[read_set];
+  always_comb begin
+    stored_valid = '0;
+    for (int s = 0; s < SETS; s++) begin
+      stored_valid = stored_valid | ({WAYS{read_line[s]}} & kept[s]);
+    end
+  end
 
   for (genvar w = 0; w < WAYS; w++) begin : g_read
-    assign bypass[w] = write & (write_set == read_set) & (write_way == WAY_W'(w));
+    assign bypass[w] = (write_set == read_set) & way_line[w];
     assign read_valid[w] = ~clear & (stored_valid[w] | bypass[w]);
-    assign read_slot[w] = bypass[w] ? write_slot : stored_slot[w];
   end
+
+  // A slot is in the circular range [first, last] when it is at or after first and not after
+  // last, or either of the two when the range wraps. Both tests are carry chains of the slot
+  // against the inverted bound.
+  function automatic logic in_free_range(input logic [SLOT_W-1:0] slot, input logic [SLOT_W-1:0] first_inverted,
+                                         input logic [SLOT_W-1:0] last_inverted, input logic wrap);
+    logic from_first;
+    logic past_last;
+    from_first = 1'b1;
+    past_last = 1'b0;
+    for (int i = 0; i < SLOT_W; i++) begin
+      from_first = (slot[i] & first_inverted[i]) | (slot[i] & from_first) | (first_inverted[i] & from_first);
+      past_last = (slot[i] & last_inverted[i]) | (slot[i] & past_last) | (last_inverted[i] & past_last);
+    end
+    return (from_first & ~past_last) | (wrap & (from_first | ~past_last));
+  endfunction
 
   // checks
   always_ff @(posedge clk) begin

@@ -531,6 +531,11 @@ package sgf_ref_pkg;
               queue[l][i].killed = 1;
       end
 
+      // a way freed by this cycle's event is free for this cycle's decisions
+      if (freed != '0)
+        for (int b = 0; b < BANKS; b++)
+          banks[b].free(freed);
+
       // bank cycle 3: decisions
       begin
         access remaining[$];
@@ -542,11 +547,6 @@ package sgf_ref_pkg;
         end
         pipeline = remaining;
       end
-
-      // the way state clears freed entries at the end of the cycle, after this cycle's decisions
-      if (freed != '0)
-        for (int b = 0; b < BANKS; b++)
-          banks[b].free(freed);
 
       // arbitration over the queue entries of this cycle
       begin
