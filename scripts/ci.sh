@@ -34,8 +34,8 @@ step top_design_bench signoff run signoff/mesquite_sgf.toml --only lock,design,b
 step top_mutants signoff run signoff/mesquite_sgf.toml --only mutants -j "$jobs" --out build/ci/signoff_top_mutants
 
 # bank through global placement, top synthesis
-step bank_global_place make -f Makefile bank-gplace NUM_THREADS="$jobs"
-step top_synth make -f Makefile top-synth NUM_THREADS="$jobs"
+step bank_global_place make -f Makefile bank-gplace FLOW_THREADS="$jobs"
+step top_synth make -f Makefile top-synth FLOW_THREADS="$jobs"
 
 # constraints and taps before routing
 step bank_early signoff run signoff/sgf_bank.toml --early build/sgf_bank/3_gplace.odb -j "$jobs" --out build/ci/signoff_bank_early

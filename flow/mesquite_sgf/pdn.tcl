@@ -1,0 +1,24 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Rails rise to m7 by via stacks alone: m4 and m6 carry the spine buses and get no straps.
+# m8 and m9 form the bump mesh, each net on a 50 um grid with vss 25 um from vdd.
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+# v8 arrays at the default pitch break the deck's wire rules
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# banks: their m6 straps under the m7 straps; v6 at the default pitch stands 34 nm apart, the deck wants 45
+define_pdn_grid -name banks -macro -cells sgf_bank -halo [lrepeat 4 $bank_halo]
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+
+pdngen

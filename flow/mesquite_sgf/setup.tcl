@@ -1,0 +1,58 @@
+source [file join [file dirname [file normalize [info script]]] .. common.tcl]
+
+set top mesquite_sgf
+set block_views sgf_bank
+lappend cell_lefs $root/build/sgf_bank/views/sgf_bank.lef
+
+# floorplan
+set die_margin 2.16
+set west_strip 30.0
+set east_strip 30.0
+set spine 45.0
+set column_channel 12.0
+set bank_halo 1.0
+# bank origins on the m5 pin tracks (0.048) and the sites (0.054) in x, on rows in y
+set bank_grid_x 0.432
+set bank_grid_y 2.16
+set mux_depth 10.0
+set live_set_size 30.0
+
+# routing
+set min_layer M2
+set max_layer M7
+
+# placement; nets along the spine run up to 600 um and get repeaters every 150 um
+set place_density 0.62
+set max_wire_length 150
+
+# scan: bank chains straight to their ports, the top's own flops on the ports after them
+set scan_band 20.0
+set scan_max_length 400
+
+# power: m8 and m9 resistance from the extraction rules, which the platform leaves out
+set power_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# lanes west, commit and clock at the centre of the south edge, fabric and test east
+proc place_ports {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set left_bank [[$block findInst u_bank5] getBBox]
+  set right_bank [[$block findInst u_bank6] getBBox]
+  set centre [expr {([$left_bank xMax] + [$right_bank xMin]) / 2.0 / $dbu}]
+  set sides [dict create west {} south {} east {}]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    switch -glob $name {
+      lane_* {dict lappend sides west $name}
+      commit_* - squash_* - clk - rst_n {dict lappend sides south $name}
+      ahb_* - hclk - hresetn - test_* - scan_* {dict lappend sides east $name}
+      VDD - VSS {}
+      default {error "port $name has no side"}
+    }
+  }
+  set_io_pin_constraint -region left:* -pin_names [dict get $sides west]
+  set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$centre - 6}] [expr {$centre + 6}]] \
+    -pin_names [dict get $sides south]
+  set_io_pin_constraint -region right:* -pin_names [dict get $sides east]
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+}

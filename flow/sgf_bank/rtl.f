@@ -1,0 +1,11 @@
+rtl/sgf_pkg.sv
+rtl/sgf_clock_gate.sv
+rtl/sgf_sram_1r1w_64x64.sv
+rtl/sgf_way_state.sv
+rtl/sgf_window.sv
+rtl/sgf_candidate.sv
+rtl/sgf_bank_insert.sv
+rtl/sgf_replay.sv
+rtl/sgf_age_select.sv
+rtl/sgf_mbist.sv
+rtl/sgf_bank.sv
