@@ -26,7 +26,7 @@ set_input_delay {*}$outside -max 900 $requests
 set_input_delay {*}$outside -min 0 $requests
 
 # live set broadcast
-set broadcast [get_ports {live_vec live_head free_vec}]
+set broadcast [get_ports {live_vec live_head free_valid free_first free_last}]
 set_input_delay {*}$outside -max 700 $broadcast
 set_input_delay {*}$outside -min 0 $broadcast
 
