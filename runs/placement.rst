@@ -31,14 +31,14 @@ SS Liberty written from the placed bank).
      - 0
      - 1.0%
    * - ``mesquite_sgf``
-     - 16,629
-     - 6,719
+     - 16,579
+     - 6,669
      - 1,726
      - 71.0%
-     - -0.3
-     - -0.5
-     - 4
-     - 0.6%
+     - +0.7
+     - 0
+     - 0
+     - 0.5%
 
 Both are inside the bound of this stage (WNS no worse than -62 ps). Utilisation
 here is cells, taps and macros over the core. The bank's core is
@@ -55,16 +55,29 @@ chain of seven load buffers that fan the clear out to the 256 entries::
                                3.5   slack (MET)
 
 Registering ``mbist_start`` inside the bank removes that path at no cost in
-latency, since MBIST start has no timing requirement. In the top the four
-worst endpoints are AHB read-data registers reached from ``ahb_addr``. The
-flow leaves ``test_mode`` free so that repair also covers the test modes, and
-these paths are the ``clk``-clocked view of the ``hclk`` registers, bounded by
-the crossing's maximum delay.
+latency, since MBIST start has no timing requirement. In the top the worst
+path is cycle 0 in the west strip, from ``lane_req_addr`` (810 ps budget)
+through the hash into the queue's bank field (+0.9 ps), then the bank
+``scan_out`` wires to the east edge (+0.7 ps). The flow leaves ``test_mode``
+and ``scan_en`` free so that repair also covers the test modes, so scan paths
+and the ``clk``-clocked view of the ``hclk`` registers are timed at 1.25 ns
+here.
 
-The top's 6,719 buffers are mostly repair buffers on the spine: the request
+The top's 6,669 buffers are mostly repair buffers on the spine: the request
 payloads travel up to 400 um to the far banks within cycle 1.
 
-Not run at this stage: global routing and its congestion map (DR-5), clock
+A trial global route of both placed databases, by a script that is not part
+of the committed flow, gave no overflow (bank 27% of the tracks, top 15%,
+M4 24% and M6 15% in the spine) but much worse slack with its parasitics:
+bank -224 ps and top -201 ps. The bank's worst path there runs from the local
+free-range register (116 loads) through the per-entry free test into the
+way-state valid bits. The top's runs from ``scan_in[58]`` across the die to
+bank 4, timed at 1.25 ns because ``scan_en`` is left free. The placement
+figures above are therefore about 200 ps optimistic. The next fixes are a
+registered copy of the free range per group of sets, a register on
+``mbist_start`` in the bank, and scan paths left to the shift mode.
+
+Not run at this stage: global routing in the flow and its congestion map (DR-5), clock
 tree synthesis, hold repair, parasitic extraction. The SRAM hold plan is in
 the specification (SRAM clock pins join the register tree after it is built,
 with an early arrival for their 50 ps hold); it has not been built yet.

@@ -41,10 +41,10 @@ figure.
    * - free range, bank abstract
      - ``mesquite_sgf``
      - detailed placement
-     - -0.3
-     - -0.5
+     - +0.7
+     - 0
      - not run
      - not run
      - not run
-     - 3,046.0
+     - 3,036.5
      - First placement of both levels

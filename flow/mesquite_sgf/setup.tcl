@@ -21,7 +21,7 @@ set live_set_size 30.0
 set min_layer M2
 set max_layer M7
 
-# placement; nets along the spine run up to 600 um and get repeaters every 150 um
+# placement; nets along the spine cross the die and get repeaters every 150 um
 set place_density 0.62
 set max_wire_length 150
 
@@ -38,7 +38,8 @@ proc place_ports {} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set left_bank [[$block findInst u_bank5] getBBox]
   set right_bank [[$block findInst u_bank6] getBBox]
-  set centre [expr {([$left_bank xMax] + [$right_bank xMin]) / 2.0 / $dbu}]
+  set entry_left [expr {double([$left_bank xMax]) / $dbu + $::bank_halo}]
+  set entry_right [expr {double([$right_bank xMin]) / $dbu - $::bank_halo}]
   set sides [dict create west {} south {} east {}]
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -51,7 +52,7 @@ proc place_ports {} {
     }
   }
   set_io_pin_constraint -region left:* -pin_names [dict get $sides west]
-  set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$centre - 6}] [expr {$centre + 6}]] \
+  set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $entry_left $entry_right] \
     -pin_names [dict get $sides south]
   set_io_pin_constraint -region right:* -pin_names [dict get $sides east]
   place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks

@@ -19,12 +19,12 @@ GDS and the full sign-off run are not built yet (see Status).
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 800 MHz at SS, placed WNS within 5% of the period | bank +3.5 ps, top -0.3 ps (estimated parasitics, ideal clocks) | First placement of both levels |
+| core clock 800 MHz at SS, placed WNS within 5% of the period | bank +3.5 ps, top +0.7 ps (estimated parasitics, ideal clocks); a trial global route reads about 200 ps worse | First placement of both levels |
 | setup and hold in every mode at SS and FF (signed off) | not run: needs routed layouts | |
 | lookup to result at most 8 core cycles | 7 cycles | bench run `test=workload` (`FIGURE lookup_latency 7`) |
 | 64-element gather spread over the banks in 16 cycles | 16 cycles | bench run `test=workload` (`FIGURE gather_cycles 16`) |
-| about 173,000 placed cells, 64 SRAM macros | 176,629 cells (8 x 20,000 + 16,629), 64 macros | First placement of both levels |
-| SLVT at most 35% of cells | bank 1.0%, top 0.6% (placed) | First placement of both levels |
+| about 173,000 placed cells, 64 SRAM macros | 176,579 cells (8 x 20,000 + 16,579), 64 macros | First placement of both levels |
+| SLVT at most 35% of cells | bank 1.0%, top 0.5% (placed) | First placement of both levels |
 | hold buffers under 10% of cell area | not run: no hold repair yet | |
 | shift groups at least 2 ns apart | not run: no clock tree yet | |
 | static IR drop at most 3% per rail, both modes | not run | |
