@@ -200,7 +200,7 @@ after the setup uncertainty.
        multiplexer, and 300 for 400 um of spine, 830 in all
      - 315
      - ``req_valid`` to the R2 clock gate, 253
-   * - ``live_vec``, ``live_head``, ``free_vec`` in
+   * - ``live_vec``, ``live_head``, ``free_valid``, ``free_first``, ``free_last`` in
      - 700
      - 92 from the live-set register, and 175 for 230 um from the centre to
        the outermost bank, 267 in all

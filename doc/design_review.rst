@@ -126,7 +126,7 @@ covers the case, not a result. Results are recorded with the runs.
      - serious
      - The SRAM copy of a (set, way) written by the inserts in cycles 4 and
        5 is excluded, the window entry holds the merged word, and ties
-       prefer the newest window entry.
+       prefer the window entry.
      - bench run test=sram_bypass
    * - R2-3
      - An insert still waiting at a lane port survives the squash of its
@@ -158,3 +158,127 @@ covers the case, not a result. Results are recorded with the runs.
      - Chains cross only between groups 0 and 1, 1 and 2, and 2 and 3, and
        the shift simulation checks the bit count of every chain.
      - scan shift and capture simulation on the final netlist
+
+
+Changes after the first synthesis
+---------------------------------
+
+The first synthesis gave about 48,000 cells per bank against the estimate of
+20,000. The free event became one circular slot range, the way state is read
+in cycle 2 through one shared set decode and gives only valid bits, a way
+freed in an insert's decision cycle counts as free, candidates take their
+live bit from the free test, replay is decoded as a slot range, the byte
+data selection moved from cycle 5 to cycle 4, and the window became a
+circular buffer. The bank now synthesises to about 18,000 cells. These
+changes were reviewed in the same way, by working the cases below through
+the changed RTL. Each case is one that a change could break, and the fix
+column gives the design point that decides it. All twelve bench runs pass on
+the current RTL. The RTL assertions named below are active in every bench
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - A squash at the head with 64 stores in flight must free all 64
+       slots, a range whose first slot follows its last, while a cycle
+       without an event frees none. A commit and a squash in one cycle must
+       free one range that ends at the commit slot.
+     - serious
+     - ``free_valid`` marks an event, so no empty event is read as a range.
+       The last slot is always the new head less one, which is the commit
+       slot when there is a commit. The live set asserts in every cycle that
+       the range equals the slots it clears.
+     - bench runs test=squash_full, test=squash_queue, test=cases
+       (review_dr8_squash_full)
+   * - R3-2
+     - Insert I1 to bank 2, set 9 takes way 3 at the end of its cycle 3,
+       while insert I2 to the same set reads the way state in its cycle 2.
+       The flops change only at that edge, so without a bypass I2 also
+       takes way 3 (DR-1 again).
+     - serious
+     - The way written in cycle 3 is bypassed into the cycle 2 read when the
+       sets are equal, and entries freed in cycle 2 read as invalid.
+     - bench runs test=same_set, test=sram_bypass, test=cases
+       (review_dr1_set_fill)
+   * - R3-3
+     - Insert I1 takes way 2, whose tag word still holds the SSN of a freed
+       store and stays stale or X for two cycles. A free of that old slot
+       then makes insert I2 to the set count way 2 as free and overwrite
+       I1.
+     - serious
+     - While a way is excluded, its slot comes from the insert in R4 or R5.
+       Each way-state entry asserts that a write lands only on an entry that
+       is invalid, freed or of the same slot.
+     - way-state assertion in every bench run. No directed case reaches this
+       sequence yet.
+   * - R3-4
+     - A set is full, and the commit of one of its stores is presented in
+       the cycle in which an insert to the set is accepted without waiting.
+       The interface lets the insert take the freed way, while a bank that
+       reads only the way state spills it.
+     - serious
+     - Allocation counts a way as taken when the way state shows it valid
+       and its slot is not freed in this cycle. The entry's clock gate opens
+       on the free, and the allocation wins over it.
+     - bench run test=cases (free_in_decision_cycle), protocol model
+       sgf_bank_pipe
+   * - R3-5
+     - Store S is squashed in cycle k. A younger lookup whose cycle 3 is
+       k + 3 still finds S's entry valid, because the entry is cleared only
+       at the end of that cycle. It must not forward S's bytes, although the
+       candidate no longer selects its bit of ``live_b``.
+     - serious
+     - A candidate is live unless the local free event frees its slot. For a
+       valid entry this equals ``live_b``, and the bank asserts the equality
+       in cycle 3 for every valid window entry and every valid way that is
+       not excluded.
+     - bank assertion in every bench run, bench runs test=squash_queue,
+       test=squash_full, test=workload
+   * - R3-6
+     - A lookup whose age equals ``head_b`` (n = 0) has no older store, but
+       the range from the head to the slot before its age reads as all 64
+       slots. Ranges that wrap past slot 63, and n of 64 or more, must also
+       be decoded.
+     - serious
+     - n = 0 gives an empty range, n of 64 or more takes every slot, and
+       otherwise the range runs from ``head_b`` to the slot before the age,
+       going round.
+     - bench runs test=same_set, test=mbist_traffic, test=replay_commit
+   * - R3-7
+     - A lookup compares window entry e in cycle 3 and takes its bytes from
+       the window in cycle 4. If e were overwritten in between, the lookup
+       would return the bytes of another location.
+     - serious
+     - A window entry changes only on a push, and a push at the end of a
+       lookup's cycle 3 could only be its own. The way words are registered
+       at the end of cycle 3. R5 stays as a plain register, so the latency
+       stays 7.
+     - bench runs test=sram_bypass, test=workload (``FIGURE
+       lookup_latency``), and every run checks each response in its cycle
+   * - R3-8
+     - Insert I2 merges into window entry e of location X at the end of
+       cycle t, and the merged word goes to the oldest place p. A lookup of
+       X in cycle 3 at t + 1 or t + 2 finds the way copy excluded and must
+       take the merged word from p, never the old word in e.
+     - serious
+     - The push that writes p clears e on the same edge, so X has one valid
+       window entry, which the window asserts in every cycle. When p is e,
+       the load wins.
+     - window assertion in every bench run, bench runs test=sram_bypass,
+       test=same_set, test=workload
+   * - R3-9
+     - A bank built with three or five ways, which the requirements accept,
+       has an array without a mirror partner, and the floorplan cannot pair
+       it.
+     - minor
+     - The specification requires an even ``WAYS`` for this floorplan, the
+       floorplan script stops with an error on an odd number, and ``WAYS``
+       stays 4.
+     - bank floorplan (``make bank-floorplan``)

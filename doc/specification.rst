@@ -58,6 +58,25 @@ Units
      - partition
      - pipeline, way state, window, candidate selection, spill marks,
        memory BIST, eight SRAMs
+   * - ``sgf_way_state``
+     - bank
+     - valid bit and slot per set and way, each entry with its own clock
+       gate, set read with bypass
+   * - ``sgf_window``
+     - bank
+     - circular window of the eight latest insert results
+   * - ``sgf_candidate``
+     - bank
+     - key, SSN and age compare of one candidate
+   * - ``sgf_bank_insert``
+     - bank
+     - merge target, lowest free way, spill
+   * - ``sgf_age_select``
+     - bank
+     - byte-wise selection of the youngest older candidate
+   * - ``sgf_replay``
+     - bank
+     - spill marks against the slot range older than a lookup
    * - ``sgf_sram_1r1w_64x64``
      - bank
      - wrapper of the kit macro ``fakeregfile_64x64`` with BIST and test
@@ -143,13 +162,32 @@ and clears nothing when q is 64 or more. The 7-bit head is what separates a
 squash at the head, which clears all 64 slots, from a squash of the SSN 64
 ahead of it, which clears none, although both name the same slot.
 
-Every commit or squash produces a free event, the 64-bit vector of the slots
-that it cleared. An insert accepted in cycle k sets the live bit of its slot
-at the end of cycle k+1, and a clear in the same cycle wins, because that
-insert is not younger than the event. The live vector, the head and the free
-vector are registered at the end of cycle k+1. Every bank and the west strip
-register them once more, so their local copies (``live_b``, ``head_b`` and
-``free_b``) show the events of cycle k in cycle k+3.
+Every commit or squash produces a free event, the set of slots that it
+cleared. That set is always one circular range of slots. A commit of slot c
+frees [c, c], a squash frees [head' + q, head' - 1], and a commit and a squash
+in one cycle free [head' + q, c], because head' = c + 1 makes the commit slot
+the last slot of the squash range. The event is therefore sent as
+``free_valid``, ``free_first`` and ``free_last`` (13 bits), and every holder
+of a slot tests it with one subtraction and one comparison::
+
+   freed(s) = free_valid and ((s - free_first) mod 64) <= ((free_last - free_first) mod 64)
+
+A squash of all 64 slots has ``free_first`` = head' and ``free_last`` =
+head' - 1, and an event that frees nothing has ``free_valid`` at 0. The last
+slot is always head' - 1. In the first synthesis the free event was a 64-bit
+vector, and each of the 256 way-state entries of a bank selected its bit by
+its slot. ASAP7 has no 2:1 multiplexer cell, so the way state took about
+39,000 of the bank's 58,000 cells in a synthesis that keeps the hierarchy
+(run record "Bank size at the first synthesis"). The range test takes about
+25 cells per entry.
+
+An insert accepted in cycle k sets the live bit of its slot at the end of
+cycle k+1, and a clear in the same cycle wins, because that insert is not
+younger than the event. The live vector, the head and the free range are
+registered at the end of cycle k+1. Every bank registers them once more, and
+the west strip registers the free range once more, so their local copies
+(``live_b``, ``head_b`` and ``free_b``) show the events of cycle k in cycle
+k+3.
 
 Free events and the D = 3 rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -180,66 +218,122 @@ An insert accepted after the event keeps its entry, so an insert of a new
 store that reuses the SSN is never cleared by the event that freed the old
 one, and an entry of a squashed store never revives. A queue entry that is
 cleared still takes part in arbitration in cycle c, and a grant to it passes
-nothing to the bank. This keeps the free vector off the arbitration path,
+nothing to the bank. This keeps the free test off the arbitration path,
 which is the tightest path of the top. Lookups are never cleared.
 
-Bank state and the insert decision
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Bank state
+~~~~~~~~~~
 
 Each bank keeps a way state table in flops, with a valid bit and a 6-bit slot
-for every set and way, and a spill mark per slot. The window is a FIFO of
-the latest eight insert results, pushed at the end of cycle 3 with the merged
-word, and each entry holds valid, set, key, way, mask, data and SSN.
+for every set and way, and a spill mark per slot. Every way-state entry has
+its own clock gate. It opens on a reset or a BIST clear, on a free of the
+entry's slot, and on an insert in cycle 3 to the entry's set while the entry
+is invalid. The gate enables therefore never wait for the choice between
+merge, allocation and spill, which settles late in cycle 3 and reaches only
+the data inputs of the entries. A merge writes a way that already holds its
+store, so that entry keeps its valid bit and slot. An allocation into a way
+whose slot is freed in the same cycle loads the new slot, and the free does
+not clear it.
+
+The way state is read in cycle 2 for the set in R2. The read is an AND-OR of
+the entries' valid bits over one decode of the set, which all 256 entries
+share, and it returns the valid bits as they will be at the end of the
+cycle. Entries freed in cycle 2 read as invalid, and the way that the insert
+in cycle 3 writes in the same cycle is bypassed into the read when both
+accesses are to one set. The result travels with the access into R3. Only
+the valid bits are read. In cycle 3 the slot of a way is taken from its tag
+SRAM word, or from the insert in R4 or R5 while that way is excluded (see
+`Candidates and SRAM exclusion`_), because the tag word is then stale or
+unknown. The slot flops of the way state serve only the entries' own free
+tests.
+
+The window holds the results of the latest eight inserts in flops, each
+entry with valid, set, key, way, mask, data and SSN. It is a circular
+buffer. A push at the end of cycle 3 writes the merged word into the place
+after the previous push, which holds the oldest entry, and leaves the other
+entries where they are. When the insert merged into a window entry, the
+same push clears that entry. A location (set, key and SSN) therefore has at
+most one valid window entry, and the entries need no age order. An entry is
+overwritten eight pushes after its own, by which time its SRAM write has
+landed.
+
+Insert decision
+~~~~~~~~~~~~~~~
 
 An insert is decided at the end of its cycle 3, in this order:
 
 1. It is dropped when ``free_b`` frees its slot in that cycle.
-2. Merge. The target is the newest window entry with the same set, key and
-   SSN, or else a way of the set, not excluded, that is valid and holds the
-   same key and SSN. The new bytes overwrite the target's bytes and the masks
-   are ORed. The merged word is written to the target's way (a window entry
-   keeps its way number) and pushed into the window.
-3. Allocate. Otherwise the insert takes the lowest way that is not valid, or
-   whose slot is not live in ``live_b``. The way state is updated at the end
-   of cycle 3, so the next insert to the set sees the way as taken one cycle
-   later, and two inserts within two cycles never take the same way.
+2. Merge. The target is the valid window entry with the same set, key and
+   SSN, or else the lowest way of the set that is valid, not excluded and
+   holds the same key and SSN. The new bytes overwrite the target's bytes
+   and the masks are ORed. The merged word is written to the target's way (a
+   window entry keeps its way number) and pushed into the window, where it
+   replaces the entry that it was merged into.
+3. Allocate. Otherwise the insert takes the lowest free way. A way is free
+   when the way state read shows it invalid or when ``free_b`` frees its slot
+   in this cycle. The way state is updated at the end of cycle 3, and the
+   next access reads it through the bypass, so two inserts within two cycles
+   never take the same way.
 4. Spill. Otherwise nothing is written and the bank sets the spill mark of
    the slot.
 
-Counting a way whose slot was freed in the same cycle as free gives an insert
-the same view of the live set as a lookup in the same cycle. Inserts never
-wait for space, so the unit cannot deadlock on a full set.
+Cycle 3 of an insert is the cycle in which the events presented in its
+decision cycle a + w become local. A way freed in that cycle counts as free,
+as the interface specification requires, and an insert sees the same commits
+and squashes as a lookup in the same cycle. Inserts never wait for space, so
+the unit cannot deadlock on a full set.
 
 Candidates and SRAM exclusion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An access in cycle 3 sees ``WAYS`` way copies of its set and the eight window
-entries. A way copy is a candidate when it is not excluded, its way state is
-valid and its key matches. A window entry is a candidate when it is valid and
-its set and key match.
+An access in cycle 3 sees the ``WAYS`` way copies of its set and the eight
+window entries. A way copy is a candidate when its way state is valid, it is
+not excluded and its key matches. A window entry is a candidate when it is
+valid and its set and key match.
 
 The SRAM copy of a (set, way) is excluded while an insert in cycle 4 or 5
 writes that (set, way). The insert in cycle 4 has not been written yet, so
 the copy read is stale. The insert in cycle 5 is written on the same edge at
 which the read address is taken, and that read returns X. The window holds
-the merged word of both inserts, so nothing is lost. When several candidates
-belong to one store and one address, the newest window entry is preferred,
-then the way copy.
+the merged word of both inserts, so nothing is lost. An excluded way still
+counts for allocation, with the slot of the insert that writes it.
+
+A candidate is live unless ``free_b`` frees its slot in this cycle. For a
+valid entry this equals its bit in ``live_b``. An entry is written only for an
+insert whose slot is already live in ``live_b`` in its cycle 3, and the event
+that clears the slot in ``live_b`` also clears the entry at the end of that
+cycle. The bank asserts the equality in simulation for every valid window
+entry and every valid way that is not excluded. The range test replaces a
+64:1 selection of ``live_b`` per candidate.
 
 Lookup result and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A lookup forwards from every candidate that is older than itself and whose
-slot is live in ``live_b``. For each byte it takes the candidate with the
-smallest age distance among those whose mask has that byte.
+A lookup forwards from every candidate that is live and older than itself.
+For each byte it takes the candidate with the smallest age distance among
+those whose mask has that byte. Two candidates have the same distance only
+when they hold one store at one location, which can only be a window entry
+and its way copy, and the window entry is taken.
+
+The distances, the candidates found and the way words are registered at the
+end of cycle 3. The byte selection and the byte multiplexer follow in cycle
+4 and take the window's masks and data from the window itself. A window
+entry changes only on a push, and the only access that can push at the end
+of a lookup's cycle 3 is the lookup itself, so in cycle 4 the window still
+holds the words that the lookup compared. The selected bytes and their mask
+are registered in R5, and cycle 5 moves them into the bank output register,
+which is all zero between responses.
 
 Replay is judged in the bank in cycle 3 from the bank's own spill marks, at
-the same live sample as forwarding. A lookup replays when some slot s has its
-spill mark set, is live in ``live_b`` and is older than the lookup. The slot
-is older when ((s - ``head_b``) mod 64) < n, with
-n = (age - ``head_b``) mod 128. A replaying lookup returns mask 0 and data 0.
-A spill in another bank is not consulted, because it cannot hold an address
-of this bank.
+the same live sample as forwarding. The stores older than the lookup fill
+the circular slot range from ``head_b`` to the slot before the lookup's age.
+With n = (age - ``head_b``) mod 128, the range is empty for n = 0 and holds
+every slot for n of 64 or more. Otherwise slot s lies in it when
+((s - ``head_b``) mod 64) < n. The bank decodes the range over the 64 slots
+and replays the lookup when a slot in it has its spill mark set and is live
+in ``live_b``. A replaying lookup returns mask 0 and data 0. A spill in
+another bank is not consulted, because it cannot hold an address of this
+bank.
 
 The live sample is therefore the cycle a + w of a lookup accepted in cycle a
 that waited w cycles, and its result reflects exactly the commits and
@@ -301,19 +395,22 @@ waited in its lane queue.
    * - 2
      - bank
      - SRAM read address (the set) presented, captured by the SRAMs at the
-       end of the cycle
+       end of the cycle. Way state valid bits of the set read, with the
+       bypass of the insert in cycle 3. A waited insert of a freed slot is
+       dropped.
    * - 3
      - bank
-     - SRAM tag and data out, way state read, tag and window compare, live
-       and age checks, age distances. Insert decision with way state update,
+     - SRAM tag and data out, slots of the ways, free test, tag and window
+       compare, age distances. Insert decision with way state update,
        window push and spill mark at the end. Replay decided.
    * - 4
      - bank
-     - lookup: byte-wise selection of the youngest older candidate. Insert:
-       SRAM write from the R4 registers, captured at the end of the cycle.
+     - lookup: byte-wise selection of the youngest older candidate and byte
+       multiplexer into R5. Insert: SRAM write from the R4 registers unless
+       its slot is freed, captured at the end of the cycle.
    * - 5
      - bank
-     - data multiplexer into the bank output register
+     - R5 into the bank output register
    * - 6
      - spine
      - response AND-OR bus of the lane to its response register in the
@@ -325,7 +422,10 @@ waited in its lane queue.
 A lookup that does not wait responds in cycle 7, one cycle inside the
 requirement of 8. A bank never stalls and returns a response 4 cycles after
 R2, so each lane issues at most one request per cycle and its responses
-never collide on its response bus.
+never collide on its response bus. Cycle 5 holds no logic beyond the clear
+of the output register between responses. It is kept because the latency of
+7 and the live sample 7 cycles before the response are part of the
+interface.
 
 Cycle budgets
 ~~~~~~~~~~~~~
@@ -353,20 +453,164 @@ architecture and reviewed as one.
 Cycle 3 starts with the SRAM output. The macro has only a typical timing
 view, so sign-off derates its 218 ps clock-to-output to 240 ps late and
 196 ps early. This leaves 1,250 - 35 - 240 = 975 ps for the
-compare, live and distance logic and the register setup (estimate, typical
-SRAM view). The design review put the compare path at about 740 ps of
-1,150 ps (DR-11, estimate). The insert decision follows the compares in the
-same cycle (merge target, lowest free way, way state update) and adds to that
-path, so the cycle 3 paths are the first to be checked in the bank's timing.
-Cycle 4 holds the
-twelve-candidate byte-wise selection (four ways and eight window entries),
-which is why the distances are registered at the end of cycle 3.
+compare, free test and distance logic and the register setup (estimate,
+typical SRAM view). The design review put the compare path at about 740 ps of
+1,150 ps (DR-11, estimate). The slot of a way comes from its tag word, so the
+free test of the ways also starts at the SRAM output. The insert decision
+follows the compares and the free test in the same cycle (merge target,
+lowest free way, way state update) and adds to that path, so the cycle 3
+paths are the first to be checked in the bank's timing. Cycle 4 holds the
+twelve-candidate byte-wise selection (four ways and eight window entries)
+and the byte multiplexer behind it, which is why the distances and the way
+words are registered at the end of cycle 3.
 
 The SRAM inputs need 50 ps of hold (estimate, typical SRAM view). The SRAM
 clock pins join the register tree after it is built, with an arrival early
 enough to meet that hold, because hold buffers on the 1,136 SRAM inputs of a
 bank (8 x (1 + 6 + 1 + 6 + 64 + 64)) would alone take about 10% of the cell
 area, the whole of the hold buffer limit.
+
+
+Bank ports
+----------
+
+The bank is hardened once and placed eight times. Its request inputs are
+registered in R2 and its broadcast inputs in the local copies, and its
+response and BIST outputs come from flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - clock of the bank's scan group, from the top's clock multiplexer
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, already synchronised at the top
+   * - ``req_valid``
+     - in
+     - 1
+     - an access granted to the bank in cycle 1
+   * - ``req_store``
+     - in
+     - 1
+     - 1 for an insert, 0 for a lookup
+   * - ``req_waited``
+     - in
+     - 1
+     - the access waited at least one cycle in its lane queue
+   * - ``req_set``
+     - in
+     - 6
+     - set
+   * - ``req_key``
+     - in
+     - 44
+     - key, address bits 52:9
+   * - ``req_mask``
+     - in
+     - 8
+     - byte enables of an insert
+   * - ``req_data``
+     - in
+     - 64
+     - data of an insert
+   * - ``req_age``
+     - in
+     - 7
+     - SSN of an insert, age of a lookup
+   * - ``req_lane``
+     - in
+     - 2
+     - lane of the access, set by the multiplexer beside the bank
+   * - ``req_lane_tag``
+     - in
+     - 6
+     - element tag of a lookup
+   * - ``live_vec``
+     - in
+     - 64
+     - live vector of the live set
+   * - ``live_head``
+     - in
+     - 7
+     - head of the live set
+   * - ``free_valid``
+     - in
+     - 1
+     - a free event
+   * - ``free_first``
+     - in
+     - 6
+     - first slot of the freed range
+   * - ``free_last``
+     - in
+     - 6
+     - last slot of the freed range
+   * - ``rsp_valid``
+     - out
+     - 1
+     - a lookup response, for one cycle
+   * - ``rsp_lane``
+     - out
+     - 2
+     - lane of the lookup
+   * - ``rsp_lane_tag``
+     - out
+     - 6
+     - element tag of the lookup
+   * - ``rsp_data``
+     - out
+     - 64
+     - forwarded bytes, 0 in every byte not forwarded
+   * - ``rsp_mask``
+     - out
+     - 8
+     - bytes forwarded
+   * - ``rsp_replay``
+     - out
+     - 1
+     - the lookup replays, mask and data are 0
+   * - ``mbist_start``
+     - in
+     - 1
+     - one-cycle pulse that starts a BIST run, sent only while the bank's
+       pipeline is empty
+   * - ``mbist_done``
+     - out
+     - 1
+     - 1 from the end of a run until the next start or reset
+   * - ``mbist_fail``
+     - out
+     - 1
+     - some array miscompared in the run, valid with ``mbist_done``
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 in capture and shift
+   * - ``scan_en``
+     - in
+     - 1
+     - 1 in shift
+   * - ``scan_in``
+     - in
+     - 12
+     - chain inputs, unread in the RTL
+   * - ``scan_out``
+     - out
+     - 12
+     - chain outputs, 0 in the RTL
+
+The response outputs are all zero while ``rsp_valid`` is 0. The bank has
+337 pins in all. Their budgets are derived in the timing constraints, section
+"Bank ports".
 
 
 Arbitration
@@ -549,9 +793,9 @@ that run along the spine are:
    * - response buses (valid, data, mask, replay, tag)
      - 4 x 80
      - 320
-   * - live vector, free vector and head
-     - 64 + 64 + 7
-     - 135
+   * - live vector, free range and head
+     - 64 + 13 + 7
+     - 84
    * - grants to the bank multiplexers
      - 8 x 4
      - 32
@@ -560,14 +804,16 @@ that run along the spine are:
      - 17
    * - total
      -
-     - 1,056
+     - 1,005
 
 M4 and M6 in the spine are kept for these buses. At the ASAP7 pitches of
 48 nm on M4 and 64 nm on M6, a 45 um spine holds 45 / 0.048 + 45 / 0.064 =
 937 + 703 = 1,640 tracks. Taking about three quarters of them as usable for
 long buses beside the straps and the spine's own cells leaves about 1,230
-tracks for about 1,050 nets. A 30 um spine would give about 820 usable tracks
-and push some 200 nets to M2, which the cycle 1 budget does not allow.
+tracks for the 1,005 nets. The spine was sized when the free event was a
+64-bit vector and 1,056 nets ran along it. A 30 um spine would give about
+820 usable tracks and still push about 185 nets to M2, which the cycle 1
+budget does not allow.
 
 Bank
 ~~~~
@@ -583,11 +829,12 @@ The SRAMs stand in two rows at the edge away from the spine, the data arrays
 in the outer row and the tag arrays in the inner row. Each row is two
 mirrored pairs, R0 and MY, whose pin edges (on M4, one vertical edge of each
 macro) face a shared channel, and that channel holds the compare and select
-logic of its two ways. Two rows of 28 um leave about 42 um between the
-macros and the spine for the pipeline, the way state and the window. The
-bank pins are on M5 along the spine edge, about 390 of them (the request,
-live, free and head inputs, the response outputs, BIST, test and scan) on
-98 um of edge, one for every five M5 tracks.
+logic of its two ways. Pair p holds ways 2p and 2p + 1. The floorplan script
+stops with an error on an odd number of ways, so ``WAYS`` must be even, 4 or
+6 of the accepted 3 to 6. Two rows of 28 um leave about 42 um between the
+macros and the spine for the pipeline, the way state and the window. The 337
+bank pins (see `Bank ports`_) are on M5 along the 98 um spine edge, one for
+every six M5 tracks.
 
 Pins of the top
 ~~~~~~~~~~~~~~~
@@ -668,16 +915,57 @@ computed by a project script.
 Size and number of ways
 -----------------------
 
-``WAYS`` is 4 as planned, and the requirements accept 3 to 6. The cell counts
-of the first synthesis decide it. ``WAYS`` is set to the value whose placed
-cell count over all levels (eight banks and the top) comes nearest 173,000,
-against the estimates of 20,000 cells per bank and 13,000 at the top.
+``WAYS`` is 4 as planned, and the requirements accept 3 to 6. It is set to
+the value whose placed cell count over all levels (eight banks and the top)
+comes nearest 173,000. The synthesised counts below come from ``flow/synth.tcl``
+with ``WAYS`` changed in a copy of the package. Only ``WAYS`` = 4 was placed.
+The placed bank holds 11% more cells than its netlist (repair buffers and
+resizing, taps not counted), and the placed top 67% more, most of them
+buffers on the spine. The placed totals for 3, 5 and 6 ways are estimates
+that apply the same growth.
 
-+------+----------------+-----------+-------------+-------------+
-| WAYS | cells per bank | top cells | total cells | SRAM macros |
-+======+================+===========+=============+=============+
-| Filled after the first synthesis                              |
-+---------------------------------------------------------------+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - WAYS
+     - bank cells (synthesised)
+     - bank flops
+     - SRAM macros per bank
+     - total synthesised
+     - total placed
+   * - 3
+     - 14,940
+     - 3,473
+     - 6
+     - 129,451
+     - about 149,000 (estimate)
+   * - 4
+     - 17,972
+     - 4,001
+     - 8
+     - 153,707
+     - 176,579
+   * - 5
+     - 20,501
+     - 4,529
+     - 10
+     - 173,939
+     - about 199,000 (estimate)
+   * - 6
+     - 23,348
+     - 5,057
+     - 12
+     - 196,715
+     - about 224,000 (estimate)
+
+The top synthesises to 9,931 cells with 1,726 flops and places with 16,579.
+With four ways the placed total is 176,579, 2.1% above 173,000, against 14%
+below with three ways and 15% above with five, so ``WAYS`` stays 4. The unit
+then holds 64 SRAM macros. Three or five ways would also need another
+arrangement of the arrays, because the floorplan places them in mirrored
+pairs (see `Bank`_). The placed figures come from the placement runs
+recorded in the run record "First placement of both levels".
 
 
 Verification
@@ -693,4 +981,4 @@ self-checking testbench, which drives the top and checks every response byte
 and every ``replay``. The kit's simulation model of the SRAM has other ports
 and ORs its writes, so the project uses its own model with the Liberty pins,
 the per-bit write mask and X for a read of the word written on the same edge.
-Each case of the design review has a test or a run that covers it.
+Each case of the design review names the test or run that covers it.

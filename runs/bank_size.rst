@@ -23,7 +23,7 @@ since its worst endpoints were way-state flops::
    final | ...  | -82.962 | -1191.6 | -5002.8 | 163 | rsp_data\[45\]_reg/D
 
 Fix. Every free event is one circular range of slots (the specification,
-section "Live set and free events"), so the live set now sends
+section "Live set"), so the live set now sends
 ``free_valid``, ``free_first`` and ``free_last``, and each entry tests its
 slot with one subtraction and one comparison. The set read of the way state
 is predecoded. A way freed in an insert's decision cycle now counts as free,
