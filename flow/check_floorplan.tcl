@@ -239,6 +239,51 @@ if {$top eq "sgf_bank"} {
   check "ports on their planned sides" [expr {[llength $wrong] == 0}] [lrange $wrong 0 4]
 }
 
+# macros legal: placed and fixed, inside the core, on the manufacturing grid, apart from each other
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && \
+    [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+  set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+  check "macro [$inst getName] legal" [expr {$inside && $on_grid && $fixed}] \
+    "inside core $inside, on grid $on_grid, status [$inst getPlacementStatus]"
+}
+set overlaps 0
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  set a [[lindex $macros $i] getBBox]
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set b [[lindex $macros $j] getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      incr overlaps
+    }
+  }
+}
+check "macros apart" [expr {$overlaps == 0}] "$overlaps overlapping pairs"
+
+# supplies: every supply pin of every instance on a supply net, and both nets in the grid
+set open_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+check "every supply pin on its supply net" [expr {[llength $open_supplies] == 0}] \
+  "[llength $open_supplies] open, first [lrange $open_supplies 0 4]"
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set wired [expr {$net ne "NULL" && [llength [$net getSWires]] > 0}]
+  check "supply net $name has grid wires" $wired "no special wires on $name"
+}
+
 # scan chains, traced from each scan input through the serial pins and any repair buffers
 proc next_link {net port} {
   set nets [list $net]
