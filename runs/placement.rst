@@ -81,3 +81,22 @@ Not run at this stage: global routing in the flow and its congestion map (DR-5),
 tree synthesis, hold repair, parasitic extraction. The SRAM hold plan is in
 the specification (SRAM clock pins join the register tree after it is built,
 with an early arrival for their 50 ps hold); it has not been built yet.
+
+Pictures. ``runs/sgf_bank_place.png`` and ``runs/mesquite_sgf_place.png``
+show both placed databases, drawn by ``scripts/layout_picture.tcl`` and
+``scripts/layout_picture.py``: SRAMs in red with their pin edge in yellow,
+cells in blue. In the bank the tag and data arrays of ways 0 and 1 and of
+ways 2 and 3 face their shared channels, and the pipeline lies between the
+arrays and the spine edge at the bottom. In the top the eight banks face the
+spine, and the west strip holds the lane queues and crossbar.
+
+Floorplan rule check. ``make bank-check-floorplan`` passes on the placed
+bank with no failures. On a copy of the bank database with the way-1 tag
+array moved onto way 0's and one cell's supply pin cut, it failed as it
+should::
+
+   FAIL way 1 tag under its data: tag at 2.16 84.16
+   FAIL macro g_way\[1\].u_tag.u_macro legal: inside core 1, on grid 1, status PLACED
+   FAIL macros apart: 1 overlapping pairs
+   FAIL every supply pin on its supply net: 1 open, first _16596_/VDD
+   check_floorplan: 4 failed
