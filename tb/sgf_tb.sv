@@ -795,6 +795,261 @@ module sgf_tb;
     drain();
   endtask
 
+  // elements of the free sweep, alive while their store keeps the epoch it had at the insert
+  typedef struct {
+    logic [ADDR_W-1:0] addr;
+    logic [SSN_W-1:0] ssn;
+    int epoch;
+    int bank;
+    int set;
+  } element_t;
+
+  int store_epoch[128];
+
+  function automatic bit element_alive(element_t e);
+    return store_epoch[e.ssn] == e.epoch;
+  endfunction
+
+  function automatic void mark_squash(logic [SSN_W-1:0] ssn);
+    if (int'(SSN_W'(ssn - stim.oldest_ssn)) <= stim.in_flight())
+      for (logic [SSN_W-1:0] s = ssn; s != stim.next_ssn; s++)
+        store_epoch[s]++;
+  endfunction
+
+  function automatic void mark_commit();
+    store_epoch[stim.oldest_ssn]++;
+  endfunction
+
+  task automatic commit_next();
+    int n;
+    n = 0;
+    while (!stim.can_commit_oldest() && n < 100) begin
+      tick();
+      n++;
+    end
+    if (!stim.can_commit_oldest())
+      bench_fail("bench: the oldest store cannot commit");
+    mark_commit();
+    stim.commit_oldest();
+    tick();
+  endtask
+
+  function automatic element_t new_element(int bank, int set, logic [SSN_W-1:0] ssn, logic [27:0] base, ref int key);
+    element_t e;
+    e.bank = bank;
+    e.set = set;
+    e.addr = address_of(bank, set, {base, 16'(key)});
+    e.ssn = ssn;
+    e.epoch = store_epoch[ssn];
+    key++;
+    return e;
+  endfunction
+
+  function automatic int alive_in_set(ref element_t elements[$], input int bank, input int set);
+    int count;
+    count = 0;
+    foreach (elements[i])
+      if (elements[i].bank == bank && elements[i].set == set && element_alive(elements[i]))
+        count++;
+    return count;
+  endfunction
+
+  // one batch of n stores fills eight sets of every bank; part of it is freed by a squash, by a
+  // commit and a squash in one cycle, or by single commits, while lookups and inserts meet the event;
+  // the freed SSNs then go to new stores in the free ways, and every old address is looked up
+  task automatic free_round(int round, int n, int kind);
+    element_t elements[$];
+    logic [SSN_W-1:0] head;
+    logic [SSN_W-1:0] fresh;
+    logic [SSN_W-1:0] age;
+    logic [27:0] base;
+    int key;
+    int q;
+    int kept;
+    int freed;
+    int fresh_count;
+    int group_end;
+    longint t;
+    longint spills;
+
+    base = 28'($urandom);
+    key = 0;
+    head = stim.oldest_ssn;
+    spills = model.spill_count;
+    for (int i = 0; i < n; i++)
+      void'(stim.allocate_store());
+
+    // four elements in each set of the group, the youngest stores favoured
+    for (int j = 0; j < 8; j++)
+      for (int way = 0; way < WAYS; way++)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          int index;
+          element_t e;
+          if ($urandom_range(1) == 0)
+            index = n - 1 - int'($urandom_range(n < 8 ? n - 1 : 7));
+          else
+            index = int'($urandom_range(n - 1));
+          e = new_element(bank, (8 * round + j) % SETS, SSN_W'(head + 7'(index)), base, key);
+          stim.push_insert(elements.size() % LANES, e.addr, e.ssn, stim.random_mask(), stim.random_data());
+          elements.push_back(e);
+        end
+    group_end = elements.size();
+    drain(800);
+
+    // a store that the event keeps and one that it frees
+    case (kind)
+      0: begin
+        q = int'($urandom_range(n - 1, 1));
+        kept = 0;
+        freed = n - 1;
+      end
+      1: begin
+        q = int'($urandom_range(n - 1, 2));
+        kept = 1;
+        freed = 0;
+      end
+      default: begin
+        q = n / 2;
+        kept = n - 1;
+        freed = 0;
+      end
+    endcase
+
+    // decision cycles t-1 to t+2, four banks in each cycle: lookups of the group, inserts of the
+    // kept store from t-1 on and of the freed store up to t into sets of another group
+    t = model.cycle + 3;
+    age = stim.next_ssn;
+    for (int dt = -1; dt <= 2; dt++)
+      for (int l = 0; l < LANES; l++) begin
+        int bank;
+        element_t e;
+        bank = 4 * ((dt + 1 + round) % 2) + l;
+        if (l == 2 || (l == 3 && dt <= 0)) begin
+          e = new_element(bank, (8 * round + 32 + dt + 1) % SETS, SSN_W'(head + 7'(l == 2 ? kept : freed)), base, key);
+          stim.push_insert(l, e.addr, e.ssn, stim.random_mask(), stim.random_data(), t + dt);
+          elements.push_back(e);
+        end else begin
+          int pick;
+          do
+            pick = int'($urandom_range(group_end - 1));
+          while (elements[pick].bank != bank);
+          stim.push_lookup(l, elements[pick].addr, age, 6'($urandom), t + dt);
+        end
+      end
+    while (model.cycle < t)
+      tick();
+    case (kind)
+      0: begin
+        mark_squash(SSN_W'(head + 7'(q)));
+        stim.squash_from(SSN_W'(head + 7'(q)));
+        tick();
+      end
+      1: begin
+        mark_commit();
+        stim.commit_oldest();
+        mark_squash(SSN_W'(head + 7'(q)));
+        stim.squash_from(SSN_W'(head + 7'(q)));
+        tick();
+      end
+      default:
+        for (int c = 0; c < q; c++) begin
+          mark_commit();
+          stim.commit_oldest();
+          tick();
+        end
+    endcase
+    drain(800);
+
+    // the freed SSNs go to new stores, on new addresses in the free ways of the group
+    fresh = stim.next_ssn;
+    fresh_count = n - stim.in_flight();
+    for (int i = 0; i < fresh_count; i++)
+      void'(stim.allocate_store());
+    if (fresh_count > 0)
+      for (int j = 0; j < 8; j++)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          int set;
+          set = (8 * round + j) % SETS;
+          for (int k = alive_in_set(elements, bank, set); k < WAYS; k++) begin
+            element_t e;
+            e = new_element(bank, set, SSN_W'(fresh + 7'($urandom_range(fresh_count - 1))), base, key);
+            stim.push_insert(elements.size() % LANES, e.addr, e.ssn, stim.random_mask(), stim.random_data());
+            elements.push_back(e);
+          end
+        end
+    drain(800);
+    if (model.spill_count != spills)
+      bench_fail("bench: the free sweep spilled before its spill phase");
+
+    // every address of the round, old and new, by a lookup younger than every store
+    foreach (elements[i])
+      stim.push_lookup(i % LANES, elements[i].addr, stim.next_ssn, 6'($urandom));
+    drain(800);
+
+    // single commits of half the batch, then the elements still alive
+    for (int c = stim.in_flight() / 2; c > 0; c--)
+      commit_next();
+    ticks(4);
+    foreach (elements[i])
+      if (element_alive(elements[i]))
+        stim.push_lookup(i % LANES, elements[i].addr, stim.next_ssn, 6'($urandom));
+    drain(800);
+
+    // the two oldest stores spill in every bank; lookups at the edges of the older range while the
+    // head store commits, the stores behind them are squashed and the second store commits
+    head = stim.oldest_ssn;
+    if (stim.in_flight() >= 2) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int set;
+        set = (8 * round + bank) % SETS;
+        for (int k = alive_in_set(elements, bank, set); k < WAYS + 1; k++)
+          stim.push_insert(bank % LANES, new_element(bank, set, head, base, key).addr, head, 8'hff, stim.random_data());
+        stim.push_insert(bank % LANES, new_element(bank, set, head, base, key).addr, SSN_W'(head + 7'd1), 8'hff,
+                         stim.random_data());
+      end
+      drain(800);
+      if (model.spill_count != spills + 2 * BANKS)
+        bench_fail("bench: the spill phase of the free sweep did not spill twice in every bank");
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int k = 0; k < 3; k++)
+          stim.push_lookup(bank % LANES, address_of(bank, int'($urandom_range(SETS - 1)), stim.random_key()),
+                           SSN_W'(head + 7'(k)), 6'($urandom));
+      drain(800);
+      commit_next();
+      ticks(3);
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int k = 1; k < 3; k++)
+          stim.push_lookup(bank % LANES, address_of(bank, int'($urandom_range(SETS - 1)), stim.random_key()),
+                           SSN_W'(head + 7'(k)), 6'($urandom));
+      drain(800);
+      mark_squash(SSN_W'(head + 7'd2));
+      stim.squash_from(SSN_W'(head + 7'd2));
+      tick();
+      ticks(3);
+      for (int bank = 0; bank < BANKS; bank++)
+        stim.push_lookup(bank % LANES, address_of(bank, int'($urandom_range(SETS - 1)), stim.random_key()),
+                         SSN_W'(head + 7'd2), 6'($urandom));
+      drain(800);
+      commit_next();
+      ticks(3);
+      for (int bank = 0; bank < BANKS; bank++)
+        stim.push_lookup(bank % LANES, address_of(bank, int'($urandom_range(SETS - 1)), stim.random_key()),
+                         SSN_W'(head + 7'd2), 6'($urandom));
+      drain(800);
+    end
+    commit_all(800);
+    drain();
+  endtask
+
+  // batch sizes from one store to 64 in flight, so that heads, first and last slots move round
+  task automatic sweep_free(int rounds);
+    int sizes[8] = '{64, 57, 40, 63, 23, 60, 9, 61};
+    for (int s = 0; s < 128; s++)
+      store_epoch[s] = 0;
+    for (int round = 0; round < rounds; round++)
+      free_round(round, sizes[round % 8], round % 3);
+  endtask
+
   task automatic commit_all(int limit = 400);
     int n;
     n = 0;
@@ -1767,6 +2022,8 @@ module sgf_tb;
     drain();
     commit_all();
     drain();
+
+    sweep_free(12);
 
     // random traffic close to 64 in flight
     stim.build_hot_addresses(4, 4);
