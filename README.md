@@ -59,7 +59,7 @@ at `$FLOW_HOME/platforms/asap7`. `make model` needs rumur (Debian package
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of design and bench at both levels, mutants, the bank through global placement, the top's synthesis, early sign-off of both levels, and the floorplan rules |
+| `make ci` | the test command (about 31 minutes on 6 cores): sign-off of design and bench at both levels, mutants, the bank through global placement, the top's synthesis, early sign-off of both levels, and the floorplan rules |
 | `make sim` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make bank-place`, `make top-place` | synthesis, floorplan and placement of each level into `build/` |
