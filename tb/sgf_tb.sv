@@ -1050,6 +1050,136 @@ module sgf_tb;
       free_round(round, sizes[round % 8], round % 3);
   endtask
 
+  logic [ADDR_W-1:0] head_fill[SLOTS][WAYS][BANKS];
+
+  // store s takes one way of the sets of slots s-1 to s-WAYS in every bank
+  function automatic void push_head_fill(logic [SSN_W-1:0] ssn);
+    int n;
+    n = 0;
+    for (int k = 1; k <= WAYS; k++)
+      for (int bank = 0; bank < BANKS; bank++) begin
+        head_fill[ssn[SLOT_W-1:0]][k - 1][bank] = address_of(bank, int'(SLOT_W'(ssn[SLOT_W-1:0] - SLOT_W'(k))),
+                                                             stim.random_key());
+        stim.push_insert(n % LANES, head_fill[ssn[SLOT_W-1:0]][k - 1][bank], ssn, stim.random_mask(),
+                         stim.random_data());
+        n++;
+      end
+  endfunction
+
+  // every head slot: the head store spills in every bank into a set held by the WAYS stores behind
+  // it, and is looked up from the next age (replay) and from its own age (no replay) before it commits
+  task automatic sweep_head();
+    logic [SSN_W-1:0] head;
+    logic [SSN_W-1:0] ssn;
+    longint spills;
+    int n;
+
+    for (int i = 0; i < WAYS + 1; i++) begin
+      ssn = stim.allocate_store();
+      push_head_fill(ssn);
+    end
+    drain();
+
+    for (int round = 0; round < SLOTS; round++) begin
+      head = stim.oldest_ssn;
+      spills = model.spill_count;
+      for (int bank = 0; bank < BANKS; bank++)
+        stim.push_insert(bank % LANES, address_of(bank, int'(head[SLOT_W-1:0]), stim.random_key()), head, 8'hff,
+                         stim.random_data());
+      n = 0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        stim.push_lookup(bank % LANES, stim.random_address_in(bank), SSN_W'(head + 7'd1), 6'(n));
+        stim.expect_hand(bank % LANES, n, 1'b1, '0, '0, $sformatf("head %0d spilled, lookup one behind", head));
+        n++;
+        stim.push_lookup(bank % LANES, stim.random_address_in(bank), head, 6'(n));
+        stim.expect_hand(bank % LANES, n, 1'b0, '0, '0, $sformatf("head %0d spilled, lookup of its own age", head));
+        n++;
+        stim.push_lookup(bank % LANES, stim.random_address_in(bank), stim.next_ssn, 6'(n));
+        stim.expect_hand(bank % LANES, n, 1'b1, '0, '0, $sformatf("head %0d spilled, youngest lookup", head));
+        n++;
+      end
+      drain();
+      if (model.spill_count != spills + BANKS)
+        bench_fail("bench: the head store did not spill in every bank");
+
+      // head commit in the decision cycle of lookups of its own elements, one bank per lane and
+      // the element index turning, so that every way of every bank sees a slot freed in that cycle
+      n = 0;
+      while (!stim.can_commit_oldest() && n < 100) begin
+        tick();
+        n++;
+      end
+      if (!stim.can_commit_oldest())
+        bench_fail("bench: the head store cannot commit");
+      for (int l = 0; l < LANES; l++) begin
+        int bank;
+        int index;
+        bank = l + 4 * ((round + l) % 2);
+        index = (round / 2 + l) % WAYS;
+        stim.push_lookup(l, head_fill[head[SLOT_W-1:0]][index][bank], stim.next_ssn, 6'(32 + l), model.cycle);
+        stim.expect_hand(l, 32 + l, 1'b0, '0, '0, $sformatf("head %0d committed in the decision cycle", head));
+      end
+      stim.commit_oldest();
+      tick();
+      if (!stim.fifos_empty())
+        bench_fail("bench: lookups at the head commit not accepted at once");
+      ssn = stim.allocate_store();
+      push_head_fill(ssn);
+      drain();
+    end
+    commit_all();
+    drain();
+  endtask
+
+  // squashes that free the slots just below the head with 64 stores in flight: a freed element in
+  // each way of each bank is looked up in the cycle of the squash, from a set that older stores
+  // fill up to that way; later inserts of the squashed store move the element out of the window
+  task automatic sweep_squash_edge();
+    logic [SSN_W-1:0] head;
+    logic [ADDR_W-1:0] target[LANES];
+
+    while (stim.oldest_ssn[3:0] != 4'd9) begin
+      void'(stim.allocate_store());
+      stim.commit_oldest();
+      tick();
+    end
+    head = stim.oldest_ssn;
+
+    for (int event_index = 0; event_index < 2 * WAYS; event_index++) begin
+      logic [SSN_W-1:0] squashed;
+      int way;
+      while (stim.in_flight() < SLOTS)
+        void'(stim.allocate_store());
+      squashed = SSN_W'(head + 7'(56 + event_index % 7));
+      way = (event_index / 2) % WAYS;
+      for (int l = 0; l < LANES; l++) begin
+        int bank;
+        bank = l + 4 * (event_index % 2);
+        for (int k = 0; k < way; k++)
+          stim.push_insert(l, address_of(bank, event_index, stim.random_key()), SSN_W'(head + 7'd1), 8'hff,
+                           stim.random_data());
+        target[l] = address_of(bank, event_index, stim.random_key());
+        stim.push_insert(l, target[l], squashed, 8'hff, stim.random_data());
+        for (int k = 0; k < WINDOW; k++)
+          stim.push_insert(l, address_of(bank, int'($urandom_range(SETS - 1, 8)), stim.random_key()),
+                           SSN_W'(head + 7'd63), stim.random_mask(), stim.random_data());
+      end
+      drain();
+
+      for (int l = 0; l < LANES; l++) begin
+        stim.push_lookup(l, target[l], stim.next_ssn, 6'(l), model.cycle);
+        stim.expect_hand(l, l, 1'b0, '0, '0, $sformatf("SSN %0d freed by a squash in the decision cycle", squashed));
+      end
+      stim.squash_from(SSN_W'(head + 7'd56));
+      tick();
+      if (!stim.fifos_empty())
+        bench_fail("bench: lookups at the squash not accepted at once");
+      drain();
+    end
+    commit_all();
+    drain();
+  endtask
+
   task automatic commit_all(int limit = 400);
     int n;
     n = 0;
@@ -2024,6 +2154,8 @@ module sgf_tb;
     drain();
 
     sweep_free(12);
+    sweep_head();
+    sweep_squash_edge();
 
     // random traffic close to 64 in flight
     stim.build_hot_addresses(4, 4);
