@@ -41,7 +41,10 @@ model (twelve runs, all passing), the protocol models, and the flow of both
 levels through detailed placement with scan flops, clock gates, bank
 abstracts and the floorplan rule check.
 
-Open items stand in `signoff/pending`. Not built yet: clock tree synthesis,
+Open items stand in `signoff/pending`: the mutant check catches 24 of 30
+(85% needed) in its last measured run. A trial global route, by a script
+outside the flow, reads about 200 ps worse than placement at both levels
+(run record "First placement of both levels"). Not built yet: clock tree synthesis,
 routing, GDS, parasitic extraction, the hand-off views, the project's own
 checks for flat timing, hold buffer area, group arrival spacing, shift-mode
 IR drop, scan shift simulation and MBIST on the final netlist, and `make
