@@ -41,11 +41,12 @@ Running the models
 ------------------
 
 ``make -C model all`` generates each verifier with ``rumur --threads 4``,
-compiles it with ``gcc -O2 -mcx16 -pthread`` under ``build/model`` and runs it.
-The target fails on any error and on a deadlock, which rumur detects in its
+compiles it with ``gcc -O2 -mcx16 -pthread`` under ``build/model`` and runs it,
+and ``make -C model sgf_messages`` or ``sgf_bank_pipe`` runs one model. The
+target fails on any error and on a deadlock, which rumur detects in its
 stuttering mode. ``make -C model weak`` builds every weakened model in
 ``build/model/weak`` and fails unless each one stops with its expected error.
-Neither target runs in CI.
+None of the targets runs in CI.
 
 .. list-table:: Figures of ``make -C model all`` and ``make -C model weak``
    :header-rows: 1
@@ -60,52 +61,53 @@ Neither target runs in CI.
      - none
      - no error
      - 2,003,562
-     - 112
+     - 152
    * - ``sgf_bank_pipe``
      - none
      - no error
      - 4,698,415
-     - 131
+     - 164
    * - ``sgf_messages``
      - ``ARBITER`` = 1
      - error
-     - 5,530
+     - 7,028
      - 0
    * - ``sgf_messages``
      - ``ARBITER`` = 2
      - error
-     - 2,949
+     - 1,693
      - 0
    * - ``sgf_messages``
      - ``FREE_MISSES_QUEUE`` = 1
      - error
-     - 43,991
-     - 1
+     - 51,140
+     - 2
    * - ``sgf_messages``
      - ``REPLAY_AT_RESPONSE`` = 1
      - error
-     - 6,510,761
-     - 181
+     - 6,552,843
+     - 215
    * - ``sgf_messages``
      - ``ISSUE_BEHIND_HEAD`` = 1
      - error
-     - 2,858
+     - 4,521
      - 0
    * - ``sgf_bank_pipe``
      - ``WAY_STATE_AT_WRITE`` = 1
      - error
-     - 650
+     - 344
      - 0
    * - ``sgf_bank_pipe``
      - ``SRAM_OVER_WINDOW`` = 1
      - error
-     - 327
+     - 628
      - 0
 
 The seconds are those reported by the verifier on a shared 15-core machine under
-a load of about 9. ``make -C model all`` took 4 min 37 s including the two
-compilations. The states of a failing run vary from run to run, because the four
-threads reach the error in different orders.
+a load of about 10, and ``make -C model all`` took 6 min 17 s including the two
+compilations. An earlier run of the same models under a load of about 9 took
+112 s and 131 s. The states of a failing run vary from run to run, because the
+four threads reach the error in different orders.
 
 ``make -C model liveness`` checks the liveness property that the lane queues and
 bank pipelines can always drain with memory BIST idle, on ``sgf_messages`` with
@@ -295,9 +297,9 @@ parity of the SSN, so a stale copy always differs from the reference.
 
 Each check was seen to fail once, in a weakened model or on a broken copy
 (allocation without the ``live_b`` term, no R2 drop, no exclusion of the way
-written in cycle 5 for lookups and for inserts, no exclusion of the way written
-in cycle 4, the replay test with <= for <, and a merge that keeps only the new
-mask).
+written in cycle 5 for lookups and for inserts, the replay test with <= for <,
+and a merge that keeps only the new mask). A copy without the exclusion of the way
+written in cycle 4 stops at rumur's check of a read of an undefined SRAM word.
 
 The model leaves out more than one set, window depths other than 2, more than two
 ways, memory BIST, the lane queues and arbitration (an access arrives in R2 with
@@ -334,9 +336,9 @@ models, not of the design, unless it says otherwise.
    byte of the wrong store is always seen. Merging within one store is left to
    ``sgf_bank_pipe``.
 5. An insert's fate in ``sgf_messages`` is decided by its bank alone. The
-   address has one entry left in its set, so the second store spills. Bank 1 has no stored address and
-   receives only lookups younger than every store, to make the arbitration of
-   two banks visible at a small cost.
+   address has one entry left in its set, so the second store spills. Bank 1
+   has no stored address and receives only lookups younger than every store,
+   to make the arbitration of two banks visible at a small cost.
 6. In ``sgf_bank_pipe`` an access enters R2 directly. An insert that waited is
    offered only while a free event reaches R2 in its cycle 2, because
    ``waited`` matters only then, and an insert of a freed store is offered only
@@ -384,14 +386,16 @@ Counterexamples
 ---------------
 
 The traces below are rumur's, shortened to the rules fired and the state that
-matters. SSNs are as the model renumbers them.
+matters. The short ones come from single-thread runs, which stop at a shortest
+trace, and the R2-4 trace from a four-thread run. SSNs are as the model
+renumbers them.
 
 DR-1, way state read before the previous insert's update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``sgf_bank_pipe`` with ``WAY_STATE_AT_WRITE`` = 1 updates the way state when the
-SRAM write lands, as the plan first did. Two inserts of store 0 to keys 0 and 1
-of one set, one cycle apart, take way 0 together.
+SRAM write lands, as the first plan did (design review DR-1). Two inserts of
+store 0 to keys 0 and 1 of one set, one cycle apart, take way 0 together.
 
 .. code-block:: text
 
