@@ -41,8 +41,9 @@ model (twelve runs, all passing), the protocol models, and the flow of both
 levels through detailed placement with scan flops, clock gates, bank
 abstracts and the floorplan rule check.
 
-Open items stand in `signoff/pending`: the mutant check catches 24 of 30
-(85% needed) in its last measured run. A trial global route, by a script
+The mutant check passes (26 of 30 caught, 17 of 20 in control logic, run of
+`signoff run signoff/mesquite_sgf.toml --only mutants` on the final bench), so
+`signoff/pending` holds no row yet. A trial global route, by a script
 outside the flow, reads about 200 ps worse than placement at both levels
 (run record "First placement of both levels"). Not built yet: clock tree synthesis,
 routing, GDS, parasitic extraction, the hand-off views, the project's own
