@@ -1021,3 +1021,19 @@ a reason from a report, a review or a failing test, named in its commit.
      - 154,092
      - 548.694 x 274.320
      - 150,518
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - reason
+   * - ``sgf_lane_port``
+     - the head and tail payload clock gates open on the registered ready
+       and the queue state instead of the request valid; an entry loaded
+       without a request stays invalid
+     - the top's global-routed timing of the first full pass: the request
+       valid (810 ps input budget) missed the tail gate's enable setup by
+       165.6 ps, because a gate's clock pin arrives ahead of its registers

@@ -150,17 +150,25 @@ module sgf_lane_port
   // queue payload
   logic head_clk;
   logic tail_clk;
+  logic head_gate_enable;
+  logic tail_gate_enable;
+
+  // The payload gates open on the registered ready, not on the request valid, which
+  // arrives 810 ps into the cycle and leaves no time before the gates' early clock.
+  // An entry loaded without a request stays invalid.
+  assign head_gate_enable = ~head_keep & (tail_keep | req_ready);
+  assign tail_gate_enable = req_ready & (head_keep ^ tail_keep);
 
   sgf_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   sgf_clock_gate u_tail_gate (
     .clk         (clk),
-    .enable      (tail_load),
+    .enable      (tail_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (tail_clk)
   );
@@ -228,5 +236,7 @@ module sgf_lane_port
   head_wait_bound: assert property (@(posedge clk) disable iff (!rst_n) !(head_keep && head_wait == '1));
   tail_wait_bound: assert property (@(posedge clk) disable iff (!rst_n) !(tail_keep && tail_wait == '1));
   tail_behind_head: assert property (@(posedge clk) disable iff (!rst_n) !(tail_valid && !head_valid));
+  head_gate_covers_load: assert property (@(posedge clk) disable iff (!rst_n) head_load |-> head_gate_enable);
+  tail_gate_covers_load: assert property (@(posedge clk) disable iff (!rst_n) tail_load |-> tail_gate_enable);
 
 endmodule
