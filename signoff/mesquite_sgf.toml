@@ -1,6 +1,9 @@
 include = ["signoff/mesquite_sgf.limits.toml", "signoff/mesquite_sgf.sources.toml"]
 design = "designs/mesquite_sgf.json"
 patience = 4
+# The tester drives the four group clocks from one source with one waveform in capture, and
+# pulses one group per capture cycle, so the capture SDC times them together.
+related_clocks = [["test_clk0", "test_clk1"], ["test_clk0", "test_clk2"], ["test_clk0", "test_clk3"]]
 
 [files]
 synth = "build/mesquite_sgf/1_synth.v"
@@ -73,3 +76,26 @@ input_ns = [0.0, 0.2]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.2]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_busy_reg", "core_done_reg", "core_fail_reg", "u_regs.g_bank_fail[*].u_bank_fail_sync.d_reg"]
+reason = "MBIST status levels of the core clock, held until the next start, into two-flop synchronisers on hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_request_reg"]
+reason = "the MBIST request level of the register block, held until the status shows done, into a two-flop synchroniser on the core clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_test_ctrl.u_core_reset_sync.meta_reg"]
+reason = "the core reset is asynchronous at the pin and enters its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_test_ctrl.u_fabric_reset_sync.meta_reg"]
+reason = "the fabric reset is asynchronous at the pin and enters its own two-flop synchroniser"

@@ -141,8 +141,9 @@ foreach mux $clock_muxes net $mux_nets {
 }
 set detached [detach_macro_clocks sgf_bank clk]
 
-# one tree after each multiplexer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+# One tree after each multiplexer. Level balancing keeps the lane ports' gated subtrees
+# level with the free branches, which spread the top's registers from 382 to 832 ps without it.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
