@@ -19,6 +19,7 @@ proc load_backend_stage {stage} {
     }
   }
   read_db $out_dir/$stage.odb
+  set_cell_padding
   if {$stage ne "3_place"} {
     set ::clock_tree_built 1
   }

@@ -94,11 +94,31 @@ proc read_constraints {} {
   set_timing_model
 }
 
+# The func constraints hold test_mode at 0, and repair passes over the nets of a constant, so
+# slew and load are repaired with test_mode free: one inverter had driven 505 bypass muxes.
+proc repair_electrical {args} {
+  set test_mode [get_ports -quiet test_mode]
+  if {$test_mode ne ""} {
+    unset_case_analysis $test_mode
+  }
+  repair_design {*}$args
+  if {$test_mode ne ""} {
+    read_constraints
+  }
+}
+
 proc load_stage {stage} {
   global out_dir
   read_libraries ss
   read_db $out_dir/$stage.odb
+  set_cell_padding
   read_constraints
+}
+
+proc set_cell_padding {} {
+  if {[info exists ::cell_padding]} {
+    set_placement_padding -global -left $::cell_padding -right $::cell_padding
+  }
 }
 
 proc save_stage {stage} {

@@ -13,11 +13,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 # repair on the routed parasitics, then route what changed
 remove_stage_fillers
 global_route -start_incremental
-repair_design -max_wire_length $max_wire_length
+repair_electrical -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 # timing repair can strip the repeaters of long nets, so slew is repaired once more
-repair_design -max_wire_length $max_wire_length
+repair_electrical -max_wire_length $max_wire_length
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1

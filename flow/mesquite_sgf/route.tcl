@@ -12,11 +12,11 @@ set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
 # global route, then repair on its parasitics
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_grt_congestion.rpt
 estimate_parasitics -global_routing
-repair_design -max_wire_length $max_wire_length
+repair_electrical -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 # timing repair can strip the repeaters of long nets, so slew is repaired once more
-repair_design -max_wire_length $max_wire_length
+repair_electrical -max_wire_length $max_wire_length
 
 # the repaired cells are legalised and their nets routed again
 global_route -start_incremental

@@ -6,13 +6,13 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 # ports get their own buffers, then repair at ss with placement parasitics
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_electrical
 join_fences [expr {$macro_halo + 0.5}]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 # timing repair leaves a few slew misses behind
-repair_design
+repair_electrical
 join_fences [expr {$macro_halo + 0.5}]
 detailed_placement
 optimize_mirroring

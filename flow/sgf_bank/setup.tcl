@@ -19,6 +19,9 @@ set supply_pin_layer M6
 
 # placement
 set place_density 0.45
+# A site on each side of every cell: the detailed route of the unpadded bank left most of its
+# markers on the m2 tracks in the middle of the rows, where neighbouring pins are reached.
+set cell_padding 1
 
 # every port on the spine edge, in m5
 proc place_ports {} {
