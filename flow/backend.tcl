@@ -1,8 +1,13 @@
 # From the clock tree on, each stage loads the slow and the fast corner, so that repair sees
 # setup at ss and hold at ff, as sign-off times them.
 set backend_corners {ss ff}
-set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# fill of every flavour, since the filler placer fills each implant with its own cells
+set filler_cells {}
+foreach flavour {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 
 proc load_backend_stage {stage} {
   global out_dir backend_corners

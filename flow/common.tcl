@@ -59,6 +59,8 @@ proc read_libraries {corner} {
 # kept out of synthesis and repair, as the platform does; scan flops stay legal for sizing
 proc set_cell_limits {} {
   set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4* */DFFLQ* */DFFASRHQN*}]
+  # kept out of synthesis for pin access, and of repair too
+  set_dont_use [get_lib_cells {*/AO221x1_* */AO222x2_* */OA222x2_* */OA33x2_*}]
 }
 
 proc set_timing_model {} {

@@ -76,7 +76,10 @@ set abc_args {}
 foreach lib $liberty {
   lappend abc_args -liberty $lib
 }
-foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* *SDF* *ICG* *DFF* *DHL* *DLL*} {
+# The four complex gates after the flops are left out for pin access: in the bank's detailed
+# route they carried 0.2 to 1.2 markers each on m2, against 0.06 for AO21x1.
+foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* *SDF* *ICG* *DFF* *DHL* *DLL*
+    AO221x1_* AO222x2_* OA222x2_* OA33x2_*} {
   lappend abc_args -dont_use $pattern
 }
 setundef -zero

@@ -7,6 +7,8 @@ load_backend_stage 5_grt
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 # on the guides that the global route stage saved
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+# the routed wires are kept before fill, which is quick to redo
+write_db $out_dir/5_route_unfilled.odb
 check_antennas -report_file $reports/5_route_antenna.rpt
 
 # fill and supplies
