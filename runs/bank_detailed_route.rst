@@ -51,7 +51,45 @@ Changes
 
 The same padding at the top crashed the detailed placer (a segmentation fault
 in ``Opendp::placeGroups``) with and without a new fence for the lane ports,
-so the top keeps its cells unpadded and takes only the layer adjustments. The
+so the top keeps its cells unpadded. The same layer adjustments at the top kept
+its global route in congestion iterations for 55 minutes, where the first
+pass had finished the whole stage in 30, so that run was stopped and the top
+keeps a flat 0.25. The
 lane-port fence itself (to hold the queue registers beside the 810 ps inputs)
 failed legalisation with DPL-0016, because global placement had left its
 registers up to 180 um away, and was dropped.
+
+Result
+------
+
+The bank rebuilt with these changes (commit ecad455) placed at +0.5 ps, built
+its tree at +2.2 ps and routed globally at -55.1 ps with 24,397 cells. Its
+pin access took 23 s (1 min 52 s before), and the detailed route reached no
+markers in its fifth pass, after 2 h 4 min on 8 threads::
+
+   [INFO DRT-0199]   Number of violations = 9209.
+   [INFO DRT-0199]   Number of violations = 1338.
+   [INFO DRT-0199]   Number of violations = 920.
+   [INFO DRT-0199]   Number of violations = 12.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   [ERROR DPL-0050] No fillers found for LVTN.
+
+The stage then stopped in fill, because the filler list held only the RVT
+fillers, and its routed database was lost with it. The filler list now holds
+the fillers of every flavour, and the stage writes the routed database before
+fill.
+
+The markers of the second pass, counted by the cell under each marker,
+point at four complex gates::
+
+   markers  layer  cell                 instances
+       581  M2     AO221x1_ASAP7_75t_L        488
+       131  M2     AO222x2_ASAP7_75t_L        336
+       101  M2     OA222x2_ASAP7_75t_L        537
+        58  M2     OA33x2_ASAP7_75t_L         110
+        83  M2     AO21x1_ASAP7_75t_L       1,497
+       144  M2     SDFHx1_ASAP7_75t_L       4,092
+
+Synthesis and repair now leave these four out. The bank then synthesises to
+19,362 cells (18,452 before) for 1.4% more area.
