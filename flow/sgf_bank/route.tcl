@@ -1,6 +1,19 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/backend.tcl
 
+# Legalisation after repair. Where the diamond search leaves a cell unplaced (DPL-0036, two
+# wire repeaters after the bank's global-route repair), the database before legalisation is
+# kept for diagnosis and the search runs again over a wider window.
+proc legalise_repairs {stage} {
+  global out_dir
+  if {![catch {detailed_placement} message]} {
+    return
+  }
+  write_db $out_dir/${stage}_unlegalised.odb
+  puts "legalise: $message; kept $out_dir/${stage}_unlegalised.odb, searching again over a wider window"
+  detailed_placement -max_displacement {2000 400}
+}
+
 set clock_min_layer M4
 # The low layers are kept for pin access: global route used a third of the resources, but
 # the detailed route of a flat 0.25 found its markers on m2 and m3.
@@ -25,7 +38,7 @@ repair_electrical
 # the repaired cells are legalised and their nets routed again
 global_route -start_incremental
 join_fences [expr {$macro_halo + 0.5}]
-detailed_placement
+legalise_repairs 5_grt
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_incremental.rpt
 estimate_parasitics -global_routing
 
