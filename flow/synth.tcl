@@ -78,9 +78,9 @@ foreach lib $liberty {
 }
 # At the top, four complex gates are left out for pin access: in the bank's detailed route
 # they carried 0.2 to 1.2 markers each on m2, against 0.06 for AO21x1. The bank keeps them.
-# Without them its netlist grew by 5%, mostly in the read-data logic of the compare channels,
-# whose m4 then overflowed in global route (707 gcell edges before the congestion iterations,
-# GRT-0232 after repair); with them its detailed route had converged in five passes.
+# Without them its netlist grew by 5% and m4 overflowed in global route beside the register
+# files' pin edges (707 gcell edges before the congestion iterations, GRT-0232 after repair);
+# with them its detailed route had converged in five passes.
 set pin_access_gates {AO221x1_* AO222x2_* OA222x2_* OA33x2_*}
 if {$top eq "sgf_bank"} {
   set pin_access_gates {}
