@@ -39,10 +39,7 @@ repair_electrical
 global_route -start_incremental
 join_fences [expr {$macro_halo + 0.5}]
 legalise_repairs 5_grt
-# The incremental route may end with overflow. Beside the register files' pin edges its maze
-# iterations ran for over an hour without clearing the last congested edges; the detailed
-# router takes them, and its markers show what is left.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_grt_congestion_incremental.rpt
+global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_incremental.rpt
 estimate_parasitics -global_routing
 
 report_backend_stage 5_grt "global route estimate"
