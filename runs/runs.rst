@@ -108,3 +108,53 @@ figure.
      - not run
      - 3,633.2
      - First full pass of both levels
+   * - routed pass, clock tree
+     - ``sgf_bank``
+     - clock tree
+     - +2.2
+     - 0
+     - +15.0 (FF)
+     - not run
+     - not run
+     - 3,847.2
+     - Routed pass of both levels
+   * - routed pass, global route
+     - ``sgf_bank``
+     - global route
+     - -88.4
+     - -6,591.1
+     - -40.7 (FF)
+     - 0
+     - not run
+     - 3,971.7
+     - Routed pass of both levels
+   * - routed pass, clock tree
+     - ``mesquite_sgf``
+     - clock tree
+     - -8.9
+     - -40.0
+     - -48.7 (FF)
+     - not run
+     - not run
+     - 3,553.7
+     - Routed pass of both levels
+   * - routed pass, global route
+     - ``mesquite_sgf``
+     - global route
+     - -60.1
+     - -1,102.3
+     - -3.3 (FF)
+     - 0
+     - not run
+     - 3,668.4
+     - Routed pass of both levels
+   * - routed pass, detailed route
+     - ``mesquite_sgf``
+     - detailed route, first pass (stopped in the second)
+     - -
+     - -
+     - -
+     - 0
+     - 15,629 markers
+     - -
+     - Routed pass of both levels

@@ -1,0 +1,223 @@
+Routed pass of both levels
+==========================
+
+This pass took the bank from synthesis to GDS and the sign-off command, and
+the top as far as the time of the run allowed (below). The bank's databases
+were built by ``make bank-final FINAL_SOURCE=5_route`` and
+``make bank-abstract`` with the flow as committed in 4e593c9, on 8 threads.
+The top was built by ``make top-route`` with the same flow, on 7 threads,
+on bank views written from the bank's clock-tree database of that build
+(estimated parasitics, one corner a session), because the routed bank was
+not ready when the top had to start. Those views have the final bank's
+outline and pins (their LEF equals the final one line for line); their
+timing is that of the tree before routing. The sign-off command times the
+top with the views of the routed bank.
+
+Changes since the first full pass
+---------------------------------
+
+- The lane ports' payload clock gates open on the registered ready
+  (specification, RTL freeze, changes after the freeze), after the request
+  valid missed the tail gate's enable by 165.6 ps at the top's global route.
+- Slew and load repair run with ``test_mode`` free (``repair_electrical``
+  in ``flow/common.tcl``): with the mode held at 0, one bank inverter drove
+  505 bypass multiplexers at a 5.6 ns slew and the top's ``test_mode`` net
+  reached the clock multiplexers at 26 ns.
+- Bank cells are padded by a site on each side, and the bank's global route
+  keeps capacity on M2 and M3 for pin access (run record "Bank detailed route
+  convergence").
+- The filler list holds the fillers of every flavour, and the detailed route
+  stage keeps the routed database before fill (``5_route_unfilled.odb``).
+- The top's tree is built with level balancing; its sign-off configuration
+  lists the clock-domain and reset crossings.
+- Legalisation after global-route repair keeps the database and searches a
+  wider window when the diamond search leaves a cell unplaced (below).
+- Synthesis leaves four complex gates (AO221x1, AO222x2, OA222x2, OA33x2)
+  out at the top only (below).
+
+Bank global route
+-----------------
+
+A first build of this pass synthesised the bank without the four complex
+gates, whose pins had carried most of the M2 markers of the previous
+detailed route (1.19 markers an instance for AO221x1 against 0.055 for
+AO21x1). Its netlist grew from 18,452 to 19,362 cells, and its global route
+overflowed on M4 beside the register files' pin edges before the congestion
+iterations (a trial with two iterations)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              139187         60524           43.48%             2 /  0 / 84
+   M3              289727        129115           44.56%             0 /  2 / 16
+   M4              296731        113094           38.11%             3 /  0 / 707
+   M5              300825         72331           24.04%             0 /  3 / 25
+   M6              231780         59666           25.74%             2 /  0 / 56
+
+The congestion iterations cleared it in about 22 minutes, but after repair
+the incremental route of the repaired nets ran for over an hour. A copy with
+an M4 adjustment of 0.1 instead of 0.2 stopped there with GRT-0232
+(congestion too high), and the build itself was stopped. Legalisation after
+repair had also left two wire repeaters unplaced (DPL-0036): repair put them
+on the outer register files, beside a compare-channel fence that only its
+members may enter, more than 100 rows from the nearest free site. The stage
+now keeps the database before legalisation and searches again over a wider
+window, which placed them 39 um away.
+
+The bank therefore keeps the four gates in synthesis (``flow/synth.tcl``);
+backend repair still leaves them out. With them the bank synthesised to the
+same 18,452 cells as in the pass whose detailed route converged.
+
+Results before detailed routing
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stage
+     - cells
+     - WNS SS (ps)
+     - worst hold FF (ps)
+     - failing setup / hold
+     - parasitics
+   * - ``sgf_bank``
+     - detailed placement
+     - 20,506
+     - not reported
+     - not timed
+     - not reported
+     - placement estimate
+   * - ``sgf_bank``
+     - clock tree
+     - 23,625
+     - +2.2
+     - +15.0
+     - 0 / 0
+     - placement estimate
+   * - ``sgf_bank``
+     - global route
+     - 24,454
+     - -88.4
+     - -40.7
+     - 210 / 25
+     - global route estimate
+   * - ``mesquite_sgf``
+     - detailed placement
+     - 17,643
+     - not reported
+     - not timed
+     - not reported
+     - placement estimate
+   * - ``mesquite_sgf``
+     - clock tree
+     - 22,180
+     - -8.9
+     - -48.7
+     - 11 / 10
+     - placement estimate
+   * - ``mesquite_sgf``
+     - global route
+     - 22,903
+     - -60.1
+     - -3.3
+     - 80 / 1
+     - global route estimate
+
+The bank's tree brought 1,320 hold buffers and its global-route repair 268
+more. Its worst setup path at global route runs from a way candidate's age
+register to the valid bits of the way state (-88.4 ps; -55.1 ps in the pass
+whose detailed route converged). Its worst hold path is a scan link between
+two ``candidate_data`` registers whose clocks differ by 96 ps at FF::
+
+                      209.4  209.4   clock network delay (propagated)
+     2    8.6   49.6   48.2  257.6 v candidate_data[531]_reg/QN (SDFHx1_ASAP7_75t_L)
+                49.6    1.3  258.9 v candidate_data[516]_reg/SI (SDFHx1_ASAP7_75t_L)
+                      305.7  305.7   clock network delay (propagated)
+                             -40.7   slack (VIOLATED)
+
+At the top the tree aligned the registers of the top and of every bank at
+SS, on the bank view's own insertion of 256.5 ps::
+
+   clock: registers 457.5 ps, banks' own insertion 256.5 ps, bank pin target 378.9 ps
+   clock: registers 638.9 ps after 7 stages
+   clock: u_test_ctrl.u_clk_mux0_root6903_blocks at 401.7 ps after 1 stages
+
+The top's worst paths at global route end at a bank's scan input
+(``scan_in[49]`` to ``u_bank4``, -60.1 ps, at the func budget of 200 ps),
+at the insert slot registers from the lane age inputs (-57.4 ps) and at the
+``head_bank`` registers from the lane address inputs (-45.3 ps; 810 ps
+budget). The scan input crosses about 450 um of the die through ten
+repeaters, with up to 187 ps of wire between two of them. The ``head_bank``
+registers are clocked at 640.0 ps, 74 ps before the 714.2 ps mean arrival
+that the port budgets are counted from.
+
+Top detailed route
+------------------
+
+The top's detailed route (``make top-route``, 7 threads, beside the bank's
+on 8) ended its first pass after 31 minutes with 15,629 violations (the
+first full pass had 15,347), and was stopped in its second pass, because it
+could not reach fill, GDS and a sign-off run in the time of this run. The
+top therefore has no routed database, GDS or sign-off run in this pass.
+
+Own checks on the top's global-routed database
+----------------------------------------------
+
+``make check-hold-mesquite_sgf check-slvt-mesquite_sgf check-spacing-db-ss
+check-spacing-db-ff CHECK_DB_mesquite_sgf=build/mesquite_sgf/5_grt.odb``::
+
+   pass hold_buffers: 4441 hold buffers, 323.7 of 3668.4 um2 standard-cell area, 8.83% (limit under 10%)
+   pass slvt_share: 431 SLVT of 22903 standard cells, 1.88% (limit 35%; 11439 taps, fill and decap and 8 macros left out)
+   FAIL group_spacing: spacing group 0 to 1: 1049.0 ps (at least 2000)
+   FAIL group_spacing: insertion spread over the five trees: 1214.3 ps (at most 300)
+
+The group table in shift at SS::
+
+   tree       sinks   earliest       mean     latest
+   group0      1687      722.1      812.9      952.7
+   hclk          41     1891.4     2024.1     2157.0
+   group1         2      706.0      818.5      932.1
+   group2         2      703.3      817.1      932.0
+   group3         2      696.0      809.9      925.0
+
+The four group trees agree within 9 ps of mean arrival. The ``hclk`` tree
+is 1.2 ns late in the test modes, although its multiplexer now stands beside
+the group multiplexers: in the test modes that multiplexer takes
+``group_clk[0]``, the root net of group 0's tree, and the tree builder made
+its input pin a sink of group 0's tree, so the ``hclk`` tree starts where
+group 0's registers are clocked. At FF the spacing of group 0 to 1 is
+1,515.8 ps and the spread 856.6 ps.
+
+Bank detailed route
+-------------------
+
+The bank's detailed route (``make bank-final FINAL_SOURCE=5_route``,
+8 threads, beside the top's route on 7 threads for its first hour) took
+35 minutes for its first pass and 55 for its second::
+
+   [INFO DRT-0199]   Number of violations = 10424.
+   [INFO DRT-0199]   Number of violations = 1949.
+
+The pass whose route converged had 9,209 and 1,338 at the same points, in
+about half the time on a machine without the top's route beside it.
+
+Not run in this pass
+--------------------
+
+- The sign-off command on a routed layout at either level, the ECO stage,
+  flat timing across the hierarchy, the gate-level simulations on final
+  netlists, and the IR checks (the IR figures in the pending list are from
+  the first full pass).
+
+Changes for the next pass
+-------------------------
+
+These are not yet made:
+
+- Take the ``hclk`` multiplexer's test input off group 0's tree before the
+  tree is built, as the banks' clock pins are, and hang it on the group 0
+  root beside the multiplexer, so that the ``hclk`` tree starts where group
+  0's does in the test modes.
+- Route the long top-level scan input nets on the upper layers, whose wires
+  between repeaters reached 187 ps at global route.
+- Read the top's first-pass markers by layer and kind before its next
+  detailed route.

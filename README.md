@@ -12,27 +12,28 @@ and the scan clocking of four staggered groups.
 
 ![placement of the top level](runs/mesquite_sgf_place.png)
 
-The design is not signed off. Both levels have clock trees and a global
-route with repair; the bank's detailed route was still running and the top's
-was stopped, so neither level has GDS or a full sign-off run yet (see
-Status). The RTL is frozen (specification, RTL freeze).
+The design is not signed off. In the routed pass the bank went through
+clock tree, global route and detailed route; the top went through global
+route, and its detailed route was stopped in its second pass, so the top has
+no GDS and no sign-off run yet (see Status and the run record "Routed pass
+of both levels"). The RTL is frozen (specification, RTL freeze).
 
 ## Targets and results
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 800 MHz at SS, placed WNS within 5% of the period | bank +2.9 ps, top +0.2 ps (estimated parasitics, ideal clocks) | First full pass of both levels |
-| setup and hold in every mode at SS and FF (signed off) | not signed off. At global route, func: bank WNS -23.0 ps, hold met; top WNS -465.3 ps (a scan port net without repeaters), hold -41.9 ps | First full pass of both levels |
+| core clock 800 MHz at SS, placed WNS within 5% of the period | bank +0.5 ps, top +0.2 ps (estimated parasitics, ideal clocks) | Routed pass of both levels |
+| setup and hold in every mode at SS and FF (signed off) | not signed off. At global route, func: bank WNS -88.4 ps, hold -40.7 ps at FF (a scan link); top WNS -60.1 ps (a scan input at its 200 ps func budget, lane age and address inputs), hold -3.3 ps | Routed pass of both levels |
 | lookup to result at most 8 core cycles | 7 cycles | bench run `test=workload` (`FIGURE lookup_latency 7`) |
 | 64-element gather spread over the banks in 16 cycles | 16 cycles | bench run `test=workload` (`FIGURE gather_cycles 16`) |
-| about 173,000 placed cells, 64 SRAM macros | 179,699 placed (8 x 20,408 + 16,435), 64 macros; 237,773 after clock trees and hold repair at global route (8 x 26,855 + 22,933) | First full pass of both levels |
-| SLVT at most 35% of cells | bank 0.97%, top 3.01% (global route) | own check `check-slvt` |
-| hold buffers under 10% of cell area | bank 7.59%, top 11.28% (missed) at global route | own check `check-hold` |
-| shift groups at least 2 ns apart, trees within 0.3 ns | missed: group 0 to 1 spacing 1,420.7 ps, tree spread 752.2 ps, at SS, because the `hclk` tree reaches group 0's clock across the die in the test modes | own check `check-spacing` on the top's global-routed database |
+| about 173,000 placed cells, 64 SRAM macros | 181,691 placed (8 x 20,506 + 17,643), 64 macros; 218,535 after clock trees and repair at global route (8 x 24,454 + 22,903) | Routed pass of both levels |
+| SLVT at most 35% of cells | top 1.88% at global route; bank 1.8% at global route (stage report) | own check `check-slvt` (top); Routed pass of both levels |
+| hold buffers under 10% of cell area | top 8.83% at global route; bank not yet measured in this pass (7.59% in the first) | own check `check-hold` |
+| shift groups at least 2 ns apart, trees within 0.3 ns | missed: group 0 to 1 spacing 1,049.0 ps, tree spread 1,214.3 ps, at SS, because the `hclk` multiplexer takes group 0's root net as a sink of group 0's tree in the test modes | own check `check-spacing` on the top's global-routed database (Routed pass of both levels) |
 | static IR drop at most 3% per rail, both modes | shift passes (bank 0.21%, top 1.37%); func misses with estimated activity (bank 1.74% against 0.6%, top 10.3% against 1.8%) | IR record "Static IR drop in shift and func" |
 | scan chains within a bank at most 400 flops, balanced within 10% | 12 chains of 352 or 353 flops per bank | own check `check-chains` |
 | scan shift and MBIST pass on the final netlist | scan shift and capture pass on netlists written from the placed databases; MBIST passes in the bench (RTL); no final netlist yet | Gate-level scan and reset simulation |
-| sign-off of both levels in all three modes | not run: no routed layout | |
+| sign-off of both levels in all three modes | not run: the bank's detailed route had not finished and the top was not routed | Routed pass of both levels |
 | coverage 90% of lines and branches | bank 100% and 100%, top 99.7% and 99.4% | `signoff run ... --only coverage` |
 | mutants 26 of 30 and 14 of 20 in control logic | top 28 of 30 and 19 of 20, bank 28 of 30 and 19 of 20 | `signoff run ... --only mutants` at each level |
 
@@ -44,36 +45,37 @@ constraints of both levels in `func`, `capture` and `shift`, the frozen RTL,
 the self-checking testbench with its reference model (twelve runs, 24 s
 together), the protocol models, and the flow of both levels. Synthesis,
 placement, clock trees and global routing with repair have run at both
-levels; the detailed route, fill, GDS streaming and ECO stages have not yet
-completed a run. The project's own checks are in place and each was seen
-failing on a bad input: SLVT share, hold buffer area, scan chains and
-groups, group spacing in shift, flat timing across the hierarchy, shift-mode
-IR drop with IR maps, the scan shift and capture simulation and the
-four-state reset simulation. `make signoff` builds both levels to GDS and
-runs the sign-off command and those checks; it has not been run end to end.
+levels, and detailed routing at the bank. Fill, GDS streaming and the ECO
+stage have not yet completed a run in this pass. The project's own checks
+are in place and each was seen failing on a bad input: SLVT share, hold
+buffer area, scan chains and groups, group spacing in shift, flat timing
+across the hierarchy, shift-mode IR drop with IR maps, the scan shift and
+capture simulation and the four-state reset simulation. `make signoff`
+builds both levels to GDS and runs the sign-off command and those checks; it
+has not been run end to end.
 
 Open, with the cause of each in the run records and a row each in
 `signoff/pending`:
 
-- Neither level has been routed to GDS in this pass, so the sign-off command
-  has run only its function groups. The bank's detailed route took more than
-  two hours on a shared machine, and the top's was stopped to give it the
-  cores.
-- The top misses timing after global route. Repair removed the repeaters of
-  a scan port net, the lane ports' valid inputs meet the clock-gate enables
-  of the lane queues 166 ps late, and the top's gated subtrees spread from
-  382 to 832 ps, which also drives its hold buffers over 10%.
-- In the test modes the `hclk` tree reaches group 0's clock at the east edge
-  and arrives 750 ps late, which breaks the group spacing.
-- Func IR drop misses at both levels with the estimated activity. A denser
-  grid (bank M5 straps over the arrays and a top M8/M9 mesh) reached 0.37% in
-  the bank and 4.3% at the top on trial databases; the top's limit needs more
-  bumps or lower register-file clock power.
-- The bank's hold buffers (7.6% in the first pass) came mostly from scan
-  links. In a second pass of the bank with a spread placement and the chains
-  reordered by clock subtree after the tree, they fell to 2.67% at global
-  route, with WNS -48.6 ps; its detailed route had not finished at this
-  commit.
+- Neither level has a sign-off run on a routed layout. The bank's detailed
+  route (8 threads) took its first three passes from 10,424 markers to about
+  1,700 in two hours and was still running; the top's left 15,629 after its
+  first pass and was stopped in its second.
+- The bank's global route needs the four complex gates that synthesis leaves
+  out at the top: without them its M4 overflowed beside the register files'
+  pin edges. With them it met the tree at +2.2 ps and global route at
+  -88.4 ps, with a -40.7 ps hold miss on a scan link.
+- The top misses timing at global route by 60.1 ps: a `scan_in` port to a
+  bank at the 200 ps func budget across 450 um, and the lane age and address
+  inputs at the insert slot and `head_bank` registers.
+- In the test modes the `hclk` multiplexer takes `group_clk[0]`, which the
+  tree builder makes a sink of group 0's tree, so the `hclk` registers are
+  clocked 1.2 ns after group 0's and the group spacing fails.
+- Func IR drop misses at both levels with the estimated activity (first full
+  pass; not rerun in this pass). A denser grid (bank M5 straps over the
+  arrays and a top M8/M9 mesh) reached 0.37% in the bank and 4.3% at the top
+  on trial databases; the top's limit needs more bumps or lower
+  register-file clock power.
 - RTL assertions can fire before reset when a simulation starts from random
   state, because the reset synchroniser's output is random for two cycles.
 
@@ -98,6 +100,7 @@ rumur (Debian package `rumur`).
 | `make bank-place`, `make top-place` | synthesis, floorplan and placement of each level into `build/` |
 | `make bank-final`, `make top-final` | clock tree, global and detailed route, fill, ECO, final database, netlist and GDS (stages `*-cts`, `*-grt`, `*-route`, `*-eco`) |
 | `make bank-abstract` | the bank's LEF and Liberty per corner, the top's views of it |
+| `klayout -zz -rd gds=... -rd out=... -r scripts/gds_picture.py` | a PNG of a GDS in KLayout's layout view |
 
 `build/` holds every generated file and is never committed.
 
