@@ -216,7 +216,13 @@ These are not yet made:
 - Take the ``hclk`` multiplexer's test input off group 0's tree before the
   tree is built, as the banks' clock pins are, and hang it on the group 0
   root beside the multiplexer, so that the ``hclk`` tree starts where group
-  0's does in the test modes.
+  0's does in the test modes. One trial of this on a copy of the top's
+  placed database (the input reconnected to the root buffer's net before
+  the delay stages) did not work as written: group 0's bank buffer then got
+  its clock at 832.3 ps at SS instead of 401.7 ps, the alignment added delay
+  stages to the other groups, and hold repair started from -190.2 ps. The
+  trial was stopped and the change is not in the flow; its cause is not yet
+  found.
 - Route the long top-level scan input nets on the upper layers, whose wires
   between repeaters reached 187 ps at global route.
 - Read the top's first-pass markers by layer and kind before its next
