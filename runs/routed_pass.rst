@@ -9,9 +9,11 @@ The top was built by ``make top-route`` with the same flow, on 7 threads,
 on bank views written from the bank's clock-tree database of that build
 (estimated parasitics, one corner a session), because the routed bank was
 not ready when the top had to start. Those views have the final bank's
-outline and pins (their LEF equals the final one line for line); their
-timing is that of the tree before routing. The sign-off command times the
-top with the views of the routed bank.
+outline and pins; the final LEF's obstructions reach nearer the block's
+edges (0.085 to 112.703 um across against 2.016 to 110.916), and its clock
+tree arcs are shorter (SS minimum and maximum 121.7 and 235.9 ps against
+190.8 and 322.2 ps), so the top's tree was aligned to a bank insertion about
+78 ps longer than the routed bank's.
 
 Changes since the first full pass
 ---------------------------------
@@ -191,22 +193,104 @@ Bank detailed route
 -------------------
 
 The bank's detailed route (``make bank-final FINAL_SOURCE=5_route``,
-8 threads, beside the top's route on 7 threads for its first hour) took
-35 minutes for its first pass and 55 for its second::
+8 threads, beside the top's route on 7 threads for its first hour) reached
+no markers in its sixth pass, after 2 h 39 min (9,550 s for the stage)::
 
    [INFO DRT-0199]   Number of violations = 10424.
    [INFO DRT-0199]   Number of violations = 1949.
+   [INFO DRT-0199]   Number of violations = 1615.
+   [INFO DRT-0199]   Number of violations = 105.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   [INFO DPL-0001] Placed 47867 filler instances.
 
-The pass whose route converged had 9,209 and 1,338 at the same points, in
-about half the time on a machine without the top's route beside it.
+Fill, the final database (14 s) and the GDS (7 s) followed, and the bank's
+views were written one corner a session (``make bank-abstract``). The
+ECO stage was not run. ``runs/sgf_bank_gds.png`` is the bank's GDS drawn by
+``scripts/gds_picture.py``; ``runs/sgf_bank_grt.png`` and
+``runs/mesquite_sgf_grt.png`` are the global-routed databases drawn by
+``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.
+
+Own checks on the bank's final database
+---------------------------------------
+
+``make check-slvt-sgf_bank check-hold-sgf_bank check-chains-sgf_bank``::
+
+   pass slvt_share: 431 SLVT of 24454 standard cells, 1.76% (limit 35%; 50044 taps, fill and decap and 8 macros left out)
+   pass hold_buffers: 1588 hold buffers, 115.8 of 3971.7 um2 standard-cell area, 2.91% (limit under 10%)
+   pass scan_chains: 12 chains, 4226 scan flops of this level, 352 to 353 flops a chain, 0 chains with lockup latches
+
+Gate-level simulation of the bank's final netlist
+(``make gatesim-scan-bank gatesim-reset-bank``)::
+
+   chains 12, longest 353, 417 shift cycles per load, 1 groups, 8 patterns
+   pass pattern 0 capture group 0: 0 of 4226 flops unknown, 1311 changed, 0 of other groups changed
+   GATESIM PASS
+   pass gatesim sgf_bank scan (8 s to compile, 308 s in all)
+   pass gatesim sgf_bank reset (8 s to compile, 14 s in all)
+
+``make check-ir-shift-bank`` did not run: its feed points come from the
+top's final database (``FAIL ir_sources: no database
+build/mesquite_sgf/6_final.odb``).
+
+Sign-off of the routed bank
+---------------------------
+
+``signoff run signoff/sgf_bank.toml --only layout,decks,timing -j 8``
+(all three modes, SS, TT and FF; 14 minutes). The function, logic and
+project groups were left out for time; the function groups pass in CI on
+the RTL. The verdict::
+
+   PASS  placement    4 of 4 items passed, 18 s
+   PASS  grid         7 of 7 items passed, 29 s
+   PASS  macros       7 of 7 items passed, 104 s
+   PASS  lvs          7 of 7 items passed, 135 s
+   FAIL  electrical   4 of 19 items passed, 196 s
+   PASS  parasitics   3 of 3 items passed, 197 s
+   PASS  corners      14 of 14 items passed, 198 s
+   FAIL  slack        47 of 54 items passed, 198 s
+   PASS  routing      6 of 6 items passed, 565 s
+   PASS  exceptions   3 of 3 items passed, 607 s
+   PASS  constrained  26 of 26 items passed, 608 s
+   FAIL  clocks       12 of 15 items passed, 608 s
+   PASS  sdc          29 of 29 items passed, 608 s
+   PASS  power        3 of 3 items passed, 698 s
+   PASS  drc          3 of 3 items passed, 794 s
+   FAIL  ir           0 of 2 items passed, 859 s
+   SIGNOFF FAIL sgf_bank (not signed off): 12 passed; failed: ir, slack, clocks, electrical; not applicable: antenna
+
+The misses::
+
+   fail setup/func/SS: -0.092481 ns (at least 0), r3_set[2]_reg/QN to u_window.g_entry[7].u_gate.u_icg/ENA; 259 of 9346 endpoints miss, by 10.63 ns in all
+   fail hold/func/FF: -0.029743 ns (at least 0), candidate_data[531]_reg/QN to candidate_data[516]_reg/SI; 33 of 9346 endpoints miss, by 0.1932 ns in all
+   fail slew/func/SS: 462 pins over; worst _20708_/A2 0.7516 ns (at most 0.32), _20162_/B 0.725 ns (at most 0.32)
+   fail capacitance/func/TT: 1 pins over; worst _21427_/Y 23.55 fF (at most 23.04)
+   fail slew/func/TT: 196.39 ps (at most 60), candidate_data[576]_reg/CLK; 10 of 4226 pins over
+   fail drop/VDD: 1.412 % (at most 0.6), 9.88 mV at g_way[0].u_data.u_macro (6.34, 98.16)
+   fail drop/VSS: 1.7697 % (at most 0.6), 12.4 mV at g_way[3].u_data.u_macro (106.736, 98.16)
+
+The same hold miss stands in capture and shift at FF, and -16.3 ps at TT on
+one endpoint; setup passes at TT and FF (+102.0 and +154.5 ps in func). The
+command's figures: 24,454 placed cells, 3,971.7 um2 of cells in a
+12,945 um2 die, 291,333 um of wire, 0 router violations, 0 DRC violations
+(the deck ran on 36 of the die's 144 windows; 16,808 markers in 14 rules
+that stock blocks break too are not judged), 50.8 mW at the workload, of
+which 45.1 mW is the register files' Liberty estimate.
+
+Slew, the scan-link hold misses and the clock-gate enable paths are what the
+ECO stage (repair on the extracted parasitics and an incremental route) is
+for; it was not run in this pass.
 
 Not run in this pass
 --------------------
 
-- The sign-off command on a routed layout at either level, the ECO stage,
-  flat timing across the hierarchy, the gate-level simulations on final
-  netlists, and the IR checks (the IR figures in the pending list are from
-  the first full pass).
+- The ECO stage at either level; the sign-off command's function, logic and
+  project groups on the routed bank; any sign-off run of the top; flat
+  timing across the hierarchy; the top's gate-level simulations on a final
+  netlist; the IR checks in shift (the top figures in the pending list are
+  from the first full pass).
 
 Changes for the next pass
 -------------------------

@@ -158,3 +158,23 @@ figure.
      - 15,629 markers
      - -
      - Routed pass of both levels
+   * - routed pass, detailed route
+     - ``sgf_bank``
+     - detailed route, fill, GDS (six router passes)
+     - -
+     - -
+     - -
+     - 0
+     - 0 markers, 0 antenna
+     - 3,971.7
+     - Routed pass of both levels
+   * - routed pass, sign-off (layout, decks, timing)
+     - ``sgf_bank``
+     - final, extracted
+     - -92.5
+     - -10,630
+     - -29.7 (FF)
+     - -
+     - 0 (36 of 144 windows)
+     - 3,971.7
+     - Routed pass of both levels
