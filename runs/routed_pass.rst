@@ -279,14 +279,33 @@ command's figures: 24,454 placed cells, 3,971.7 um2 of cells in a
 that stock blocks break too are not judged), 50.8 mW at the workload, of
 which 45.1 mW is the register files' Liberty estimate.
 
-Slew, the scan-link hold misses and the clock-gate enable paths are what the
-ECO stage (repair on the extracted parasitics and an incremental route) is
-for; it was not run in this pass.
+The flow's own timer disagrees with these figures. On the same final
+database, with the committed func SDC, the SS libraries and the flow's
+extraction (``extract_parasitics`` with the platform's rules; the via
+resistances of the technology LEF equal those that the sign-off command
+sets), it reads the worst sign-off path, ``r3_set[2]_reg`` to the window
+entry's clock-gate enable, at +425.8 ps, and its launch register's clock
+arrives about 150 ps earlier than in the sign-off session. The cause is not
+yet found. Until it is, repair in the flow aims at the wrong figures.
+
+ECO stage
+---------
+
+``make bank-eco`` (12 threads) ran once on the routed bank. On its own
+extraction it found no slew and no setup violation, and 1,501 hold
+endpoints under its 15 ps margin; hold repair then stopped with::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_20278_/Y' and net 'insert_data\[56\]' at grid (66405, 98895): found route to 1 pins, expected 9
+
+``flow/<level>/eco.tcl`` starts the incremental global route before its
+repairs, so the resizer looked for global routes of detailed-routed nets
+that have none. The final database of this pass is therefore the routed
+database as it is (``FINAL_SOURCE=5_route``).
 
 Not run in this pass
 --------------------
 
-- The ECO stage at either level; the sign-off command's function, logic and
+- A completed ECO stage at either level; the sign-off command's function, logic and
   project groups on the routed bank; any sign-off run of the top; flat
   timing across the hierarchy; the top's gate-level simulations on a final
   netlist; the IR checks in shift (the top figures in the pending list are
@@ -311,3 +330,9 @@ These are not yet made:
   between repeaters reached 187 ps at global route.
 - Read the top's first-pass markers by layer and kind before its next
   detailed route.
+- Find why the flow's timer reads the bank's worst sign-off path 518 ps
+  better than the sign-off command does, before more repair.
+- Start the ECO stage's incremental global route after its repairs, or
+  repair on the extracted parasitics with the routed nets' wires destroyed
+  and routed again, so that the resizer does not look for global routes of
+  routed nets.

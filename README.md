@@ -48,7 +48,7 @@ the self-checking testbench with its reference model (twelve runs, 24 s
 together), the protocol models, and the flow of both levels. Synthesis,
 placement, clock trees and global routing with repair have run at both
 levels; detailed routing, fill, the final database, GDS streaming and the
-views at the bank. The ECO stage has not yet run. The project's own checks
+views at the bank. The ECO stage has run once and stopped in hold repair. The project's own checks
 are in place and each was seen failing on a bad input: SLVT share, hold
 buffer area, scan chains and groups, group spacing in shift, flat timing
 across the hierarchy, shift-mode IR drop with IR maps, the scan shift and
@@ -59,7 +59,10 @@ has not been run end to end.
 Open, with the cause of each in the run records and a row each in
 `signoff/pending`:
 
-- The routed bank has not been through the ECO stage. The sign-off command
+- The routed bank has not been through the ECO stage (its one run stopped
+  with RSZ-0074 in hold repair), and the flow's own timer reads the bank's
+  worst sign-off path 518 ps better than the sign-off command (cause not
+  found). The sign-off command
   finds func setup -92.5 ps at SS (a stage-3 set register to a window entry's
   clock-gate enable), hold -29.7 ps at FF on scan links, 462 pins over the
   slew limit at SS, clock slew up to 196 ps at TT, and func IR drop of 1.77%
