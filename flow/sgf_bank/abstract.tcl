@@ -19,6 +19,10 @@ read_db $out_dir/6_final.odb
 read_sdc $::env(FLOW_SDC)
 set_timing_model
 
-# parasitics of the routed bank
+# Parasitics of the routed bank, taken into the timer through a SPEF file. Handed over by
+# extract_parasitics alone, the timer saw about a third of the wire capacitance (the bank's
+# worst setup path read +425.8 ps against -92.5 ps through the file, as sign-off reads it).
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/6_final_$corner.spef
+read_spef $out_dir/6_final_$corner.spef
 write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
