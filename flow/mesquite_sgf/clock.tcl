@@ -108,6 +108,53 @@ proc align_group_clocks {core_root block_buffers clock view delay_master} {
   }
 }
 
+# Mean arrival at ss of the hclk registers in the test modes, where the multiplexer passes
+# group 0's clock: the clock's arrival at the multiplexer's test input, plus the hclk tree's
+# insertion from the multiplexer's hclk input, which the mission constraints time.
+proc hclk_test_arrival {test_pin hclk_pin} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set sum 0.0
+  set count 0
+  dict for {pin corners} [dict get $latencies hclk] {
+    set sum [expr {$sum + [dict get $corners ss]}]
+    incr count
+  }
+  if {!$count} {
+    error "clock: no hclk registers"
+  }
+  set tree [expr {($sum / $count - [pin_arrival $hclk_pin hclk ss]) * 1e12}]
+  return [expr {[pin_arrival $test_pin clk ss] * 1e12 + $tree}]
+}
+
+# hclk registers within a delay stage of group 0's registers in the test modes: delay
+# stages go ahead of the multiplexer's test input until their mean arrival reaches group 0's.
+proc align_hclk {test_pin hclk_pin clock delay_master} {
+  set core [expr {[register_mean_latency $clock ss] * 1e12}]
+  set arrival [hclk_test_arrival $test_pin $hclk_pin]
+  puts [format "clock: hclk registers in test %.1f ps, group 0 registers %.1f ps" $arrival $core]
+  set stage 0
+  set step 0.0
+  while {$arrival + $step / 2 < $core} {
+    insert_buffer -buffer_cell $delay_master -load_pins [get_pins $test_pin] -buffer_name hclk_test_delay_$stage
+    estimate_parasitics -placement
+    set later [hclk_test_arrival $test_pin $hclk_pin]
+    set step [expr {$later - $arrival}]
+    set arrival $later
+    if {[incr stage] > 40} {
+      error "clock: the hclk registers did not reach group 0 in 40 stages"
+    }
+  }
+  puts [format "clock: hclk registers in test %.1f ps after %d stages" $arrival $stage]
+}
+
+proc get_buffer_masters {} {
+  set names {}
+  foreach cell [get_lib_cells */BUF*] {
+    lappend names [get_name $cell]
+  }
+  return $names
+}
+
 load_backend_stage 3_place
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
@@ -132,6 +179,23 @@ puts "clock: [llength $found] placement buffers on clock nets"
 if {[llength $found]} {
   remove_buffers {*}$found
 }
+
+# The hclk multiplexer's test input comes off group 0's net while the trees are built. As a
+# sink of group 0's tree it was given a string of 37 delay buffers by the tree builder, and in
+# shift the hclk registers were clocked 1.2 ns after group 0's (group spacing check). It goes
+# back on group 0's register tree root once the groups are aligned.
+set hclk_test_pins {}
+foreach iterm [[lindex $mux_nets 0] getITerms] {
+  if {[$iterm isInputSignal] && [string match u_test_ctrl.u_hclk_mux.* [[$iterm getInst] getName]]} {
+    lappend hclk_test_pins $iterm
+  }
+}
+if {[llength $hclk_test_pins] != 1} {
+  error "clock: [llength $hclk_test_pins] hclk multiplexer pins on group 0's net, not one"
+}
+set hclk_test_pin [lindex $hclk_test_pins 0]
+set hclk_test_pin_name [[$hclk_test_pin getInst] getName]/[[$hclk_test_pin getMTerm] getName]
+$hclk_test_pin disconnect
 
 # The banks' clock pins come off the group nets while the trees are built, as the register
 # files do in the bank, so that the tree builder balances the top's own registers alone.
@@ -194,6 +258,42 @@ estimate_parasitics -placement
 # group's bank buffer for its banks.
 align_group_clocks [mux_root $block u_test_ctrl.u_clk_mux0 $mux_output_gate] $block_buffers clk \
   $root/build/sgf_bank/views/sgf_bank_ss.lib $delay_buffer
+
+# The hclk multiplexer's test input on the net that feeds group 0's registers: after the
+# last delay stage ahead of them, or the group 0 root where there is none.
+set tap [mux_root $block u_test_ctrl.u_clk_mux0 $mux_output_gate]
+foreach inst [$block getInsts] {
+  if {[string match core_clock_delay_0* [$inst getName]]} {
+    set tap $inst
+  }
+}
+$hclk_test_pin connect [output_net $tap]
+puts "clock: hclk multiplexer test input $hclk_test_pin_name on [[output_net $tap] getName]"
+# the multiplexer's hclk input, behind the port's input buffer
+set hclk_pin {}
+set nets [list [[$block findBTerm hclk] getNet]]
+while {[llength $nets] && ![llength $hclk_pin]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match u_test_ctrl.u_hclk_mux.* [$inst getName]]} {
+        lappend hclk_pin [$inst getName]/[[$iterm getMTerm] getName]
+      } elseif {[[$inst getMaster] getName] in [get_buffer_masters]} {
+        lappend next [output_net $inst]
+      }
+    }
+  }
+  set nets $next
+}
+if {[llength $hclk_pin] != 1} {
+  error "clock: [llength $hclk_pin] hclk multiplexer pins on the hclk port's net, not one"
+}
+estimate_parasitics -placement
+align_hclk $hclk_test_pin_name [lindex $hclk_pin 0] clk $delay_buffer
 join_fences 0.0
 detailed_placement
 
