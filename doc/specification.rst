@@ -1037,3 +1037,10 @@ Changes after the freeze:
      - the top's global-routed timing of the first full pass: the request
        valid (810 ps input budget) missed the tail gate's enable setup by
        165.6 ps, because a gate's clock pin arrives ahead of its registers
+   * - ``sgf_rsp_xbar``, ``mesquite_sgf``
+     - the assertion that no two banks answer one lane in the same cycle moves
+       from the response crossbar, where it was checked at every change, to
+       the top, where it is checked at the core clock once the core reset has
+       been low; no logic changes
+     - the sign-off command's gate-level simulation of the bank: from a random
+       start the assertion fired at 1 ns in every run, before reset had acted

@@ -654,6 +654,29 @@ module mesquite_sgf
     .lane_rsp_replay   (bus_rsp_replay)
   );
 
+  // No two banks answer one lane in the same cycle. Checked at the core clock once the core
+  // reset has acted: from a random start the bank responses hold any value before it, and so
+  // does the reset synchroniser's output, so the check waits until that has been low once.
+  // The flag and the check are for simulation only; no output depends on them.
+  bit core_reset_seen;
+  initial core_reset_seen = 1'b0;
+  always @(posedge group_clk[0]) begin
+    if (!core_rst_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_rsp_check
+    logic [BANKS-1:0] answering;
+    always_comb begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        answering[bank] = bank_rsp_valid[bank] && (bank_rsp_lane[bank*LANE_W +: LANE_W] == LANE_W'(lane));
+      end
+    end
+    no_collision: assert property (@(posedge group_clk[0]) disable iff (!core_rst_n || !core_reset_seen)
+      $onehot0(answering));
+  end
+
   // mbist
   logic             mbist_request;
   logic             core_busy;

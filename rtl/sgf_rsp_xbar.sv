@@ -48,11 +48,7 @@ module sgf_rsp_xbar
     end
   end
 
-  // no two banks answer one lane in the same cycle
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_check
-    logic [BANKS-1:0] lane_select;
-    assign lane_select = select[lane*BANKS +: BANKS];
-    no_collision: assert final ((lane_select & (lane_select - BANKS'(1))) == '0);
-  end
+  // That no two banks answer one lane in the same cycle is asserted in mesquite_sgf, on the
+  // core clock once the core reset has acted.
 
 endmodule
