@@ -1043,4 +1043,5 @@ Changes after the freeze:
        the top, where it is checked at the core clock once the core reset has
        been low; no logic changes
      - the sign-off command's gate-level simulation of the bank: from a random
-       start the assertion fired at 1 ns in every run, before reset had acted
+       start (seeds 1 and 3, all ones) the assertion fired in every run
+       before reset had acted (0 of 24 runs passed)
