@@ -1045,3 +1045,11 @@ Changes after the freeze:
      - the sign-off command's gate-level simulation of the bank: from a random
        start (seeds 1 and 3, all ones) the assertion fired in every run
        before reset had acted (0 of 24 runs passed)
+   * - ``sgf_bank``, ``sgf_way_state``, ``sgf_window``, ``sgf_lane_port``,
+       ``sgf_live_set``, ``sgf_req_xbar``
+     - each module's assertions count once its reset input has been low,
+       through a simulation-only flag; no logic changes
+     - the sign-off command's gate-level simulation of the top: from seed 2
+       and from all ones the bank's checks fired before reset had acted,
+       because the reset copy that the top sends each bank starts at any
+       value (0 of 24 runs passed)

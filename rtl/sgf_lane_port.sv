@@ -57,6 +57,16 @@ module sgf_lane_port
   output logic [LANE_TAG_W-1:0] rsp_tag
 );
 
+  // Assertions count once this module's reset has been low: from a random start the reset
+  // input holds any value before it. The flag is for simulation only; no output depends on it.
+  bit reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   typedef struct packed {
     logic                  store;
     logic [BANKS-1:0]      bank;
@@ -232,11 +242,11 @@ module sgf_lane_port
   end
 
   // checks
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(head_keep && tail_keep && accept));
-  head_wait_bound: assert property (@(posedge clk) disable iff (!rst_n) !(head_keep && head_wait == '1));
-  tail_wait_bound: assert property (@(posedge clk) disable iff (!rst_n) !(tail_keep && tail_wait == '1));
-  tail_behind_head: assert property (@(posedge clk) disable iff (!rst_n) !(tail_valid && !head_valid));
-  head_gate_covers_load: assert property (@(posedge clk) disable iff (!rst_n) head_load |-> head_gate_enable);
-  tail_gate_covers_load: assert property (@(posedge clk) disable iff (!rst_n) tail_load |-> tail_gate_enable);
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(head_keep && tail_keep && accept));
+  head_wait_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(head_keep && head_wait == '1));
+  tail_wait_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(tail_keep && tail_wait == '1));
+  tail_behind_head: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(tail_valid && !head_valid));
+  head_gate_covers_load: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) head_load |-> head_gate_enable);
+  tail_gate_covers_load: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) tail_load |-> tail_gate_enable);
 
 endmodule

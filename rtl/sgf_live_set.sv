@@ -22,6 +22,16 @@ module sgf_live_set
   output logic [SLOT_W-1:0]       free_last
 );
 
+  // Assertions count once this module's reset has been low: from a random start the reset
+  // input holds any value before it. The flag is for simulation only; no output depends on it.
+  bit reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // input register
   logic             commit_valid_q;
   logic [SSN_W-1:0] commit_ssn_q;
@@ -123,6 +133,6 @@ module sgf_live_set
     end
   end
 
-  free_range: assert property (@(posedge clk) disable iff (!rst_n) range_slots == free_next);
+  free_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) range_slots == free_next);
 
 endmodule

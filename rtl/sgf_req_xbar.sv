@@ -41,6 +41,16 @@ module sgf_req_xbar
   output logic [BANKS*LANE_TAG_W-1:0]    bank_req_lane_tag
 );
 
+  // Assertions count once this module's reset has been low: from a random start the reset
+  // input holds any value before it. The flag is for simulation only; no output depends on it.
+  bit reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // west strip copy of the free events
   logic              free_valid_local;
   logic [SLOT_W-1:0] free_first_local;
@@ -180,7 +190,7 @@ module sgf_req_xbar
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_check
     logic [LANES-1:0] bank_grant;
     assign bank_grant = grant[bank*LANES +: LANES];
-    one_grant_per_bank: assert property (@(posedge clk) disable iff (!rst_n) (bank_grant & (bank_grant - LANES'(1))) == '0);
+    one_grant_per_bank: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (bank_grant & (bank_grant - LANES'(1))) == '0);
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_check
@@ -188,10 +198,10 @@ module sgf_req_xbar
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bit
       assign lane_grant[bank] = grant[bank*LANES + lane];
     end
-    one_grant_per_lane: assert property (@(posedge clk) disable iff (!rst_n) (lane_grant & (lane_grant - BANKS'(1))) == '0);
+    one_grant_per_lane: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (lane_grant & (lane_grant - BANKS'(1))) == '0);
   end
 
   // the globally oldest entry is a head and always wins its bank
-  oldest_granted: assert property (@(posedge clk) disable iff (!rst_n) !(|head_valid) || (|grant));
+  oldest_granted: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(|head_valid) || (|grant));
 
 endmodule

@@ -17,6 +17,16 @@ module sgf_way_state
   output logic [WAYS-1:0]   read_valid
 );
 
+  // Assertions count once this module's reset has been low: from a random start the reset
+  // input holds any value before it. The flag is for simulation only; no output depends on it.
+  bit reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Free range, registered here from the bank's ports in one copy for each group of four
   // sets. A single copy drove all 256 entry tests and set the insert decision's critical path.
   localparam int GROUP_SETS = 4;
@@ -104,7 +114,7 @@ module sgf_way_state
 
       // checks
       always_ff @(posedge clk) begin
-        if (rst_n && written) begin
+        if (rst_n && reset_seen && written) begin
           assert (insert_line[s]);
           assert (!valid_q || freed || slot_q == write_slot);
         end
@@ -147,7 +157,7 @@ module sgf_way_state
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n && write) begin
+    if (rst_n && reset_seen && write) begin
       assert (write_way < WAY_W'(WAYS));
     end
   end

@@ -26,6 +26,16 @@ module sgf_window
   output logic [WINDOW-1:0]             entry_freed
 );
 
+  // Assertions count once this module's reset has been low: from a random start the reset
+  // input holds any value before it. The flag is for simulation only; no output depends on it.
+  bit reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int INDEX_W = $clog2(WINDOW);
 
   logic              free_wrap;
@@ -125,7 +135,7 @@ module sgf_window
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (int i = 0; i < WINDOW; i++) begin
         for (int j = i + 1; j < WINDOW; j++) begin
           assert (!(entry_valid[i] && entry_valid[j] && entry_set[i] == entry_set[j]
