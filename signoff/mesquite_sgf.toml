@@ -12,10 +12,10 @@ gds = "build/mesquite_sgf/6_final.gds"
 
 # scan chains are stitched after placement; the RTL declares the ports and ties scan_out low
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_bank*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after global placement, so the final netlist rewires scan_in and scan_out"
+reason = "scan chains are stitched by location after global placement, so the final netlist rewires scan_in and scan_out, and the banks' scan inputs, which the synthesised netlist ties low, join the chains; with scan_en low a bank ignores its scan inputs"
 
 [[mode]]
 name = "func"
@@ -76,6 +76,20 @@ input_ns = [0.0, 0.2]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.2]
+
+# The register block decodes HTRANS[1] alone (IDLE and BUSY both hold it low), ignores HBURST
+# and HPROT, and its one writable register (CONTROL) takes bit 0 of HWDATA.
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_trans[0]", "ahb_wdata[1]", "ahb_wdata[2]", "ahb_wdata[3]", "ahb_wdata[4]", "ahb_wdata[5]", "ahb_wdata[6]", "ahb_wdata[7]", "ahb_wdata[8]", "ahb_wdata[9]", "ahb_wdata[10]", "ahb_wdata[11]", "ahb_wdata[12]", "ahb_wdata[13]", "ahb_wdata[14]", "ahb_wdata[15]", "ahb_wdata[16]", "ahb_wdata[17]", "ahb_wdata[18]", "ahb_wdata[19]", "ahb_wdata[20]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "AHB-Lite inputs that the register map does not use: transfer attributes and the write data above the CONTROL bit"
+
+# Read data bits that no register drives: CONFIG reads the constants 4, 8, 4 and 8 in its four
+# bytes, STATUS uses bits 0 to 2 and 8 to 15, and CONTROL bit 0.
+[[allow]]
+what = "constant_output"
+names = ["ahb_rdata[3]", "ahb_rdata[4]", "ahb_rdata[5]", "ahb_rdata[6]", "ahb_rdata[7]", "ahb_rdata[16]", "ahb_rdata[17]", "ahb_rdata[19]", "ahb_rdata[20]", "ahb_rdata[21]", "ahb_rdata[22]", "ahb_rdata[23]", "ahb_rdata[24]", "ahb_rdata[25]", "ahb_rdata[26]", "ahb_rdata[28]", "ahb_rdata[29]", "ahb_rdata[30]", "ahb_rdata[31]"]
+reason = "bits of the register map that are constant zero in every register"
 
 # clock-domain crossings
 [[crossing]]
