@@ -15,6 +15,11 @@ tree arcs are shorter (SS minimum and maximum 121.7 and 235.9 ps against
 190.8 and 322.2 ps), so the top's tree was aligned to a bank insertion about
 78 ps longer than the routed bank's.
 
+Correction (run record "Extracted views and the top's route"): the final
+views of this pass were written from an extraction that the timer saw at
+about a third of its capacitance. Through a SPEF file the final SS arcs are
+198.6 and 384.4 ps, longer than the clock-tree views' and not shorter.
+
 Changes since the first full pass
 ---------------------------------
 

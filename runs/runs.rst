@@ -178,3 +178,53 @@ figure.
      - 0 (36 of 144 windows)
      - 3,971.7
      - Routed pass of both levels
+   * - extracted views, global route
+     - ``mesquite_sgf``
+     - global route (bank views through a SPEF file)
+     - -185.6
+     - -1,350
+     - +1.5 (SS), -4.6 (FF)
+     - 0
+     - not run
+     - 3,670.2
+     - Extracted views and the top's route
+   * - extracted views, detailed route
+     - ``mesquite_sgf``
+     - detailed route, fill, GDS (fourteen router passes)
+     - -
+     - -
+     - -
+     - 0
+     - 0 markers, 0 antenna
+     - 3,670.2
+     - Extracted views and the top's route
+   * - extracted views, sign-off (every group)
+     - ``mesquite_sgf``
+     - final, extracted
+     - -125.4
+     - -1,214
+     - -1,229.7 (SS, capture and shift)
+     - -
+     - 37,734 V6 spacing (314 of 1,568 windows)
+     - 3,670.2
+     - Extracted views and the top's route
+   * - routed pass database, sign-off (every group)
+     - ``sgf_bank``
+     - final, extracted
+     - -92.5
+     - -10,630
+     - -29.7 (FF)
+     - -
+     - 0
+     - 3,971.7
+     - Extracted views and the top's route
+   * - ``hclk`` trial, clock tree
+     - ``mesquite_sgf``
+     - clock tree
+     - -20.7
+     - -302
+     - -71.7 (SS), -55.1 (FF)
+     - not run
+     - not run
+     - not reported
+     - Extracted views and the top's route

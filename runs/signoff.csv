@@ -1,0 +1,30 @@
+name,figure,value
+mesquite_sgf,bench_gather_cycles,16
+mesquite_sgf,bench_lookup_latency,7
+mesquite_sgf,cell_area_um2,3670.15
+mesquite_sgf,core_area_um2,150518
+mesquite_sgf,die_area_um2,154092
+mesquite_sgf,excepted_endpoints,40
+mesquite_sgf,exceptions,13
+mesquite_sgf,hold_slack_ns,-1.22966
+mesquite_sgf,max_delays_ns,3.25
+mesquite_sgf,period_ns,1.25
+mesquite_sgf,power_mw,14.3922
+mesquite_sgf,setup_slack_ns,-0.125415
+mesquite_sgf,synth_cells,11059
+mesquite_sgf,timed_endpoints,17433
+mesquite_sgf,wire_length_um,730603
+sgf_bank,bench_gather_cycles,16
+sgf_bank,bench_lookup_latency,7
+sgf_bank,cell_area_um2,3971.66
+sgf_bank,core_area_um2,11980.6
+sgf_bank,die_area_um2,12944.9
+sgf_bank,excepted_endpoints,0
+sgf_bank,exceptions,6
+sgf_bank,hold_slack_ns,-0.029743
+sgf_bank,period_ns,1.25
+sgf_bank,power_mw,50.8164
+sgf_bank,setup_slack_ns,-0.092481
+sgf_bank,synth_cells,18444
+sgf_bank,timed_endpoints,28310
+sgf_bank,wire_length_um,291333

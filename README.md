@@ -12,30 +12,31 @@ and the scan clocking of four staggered groups.
 
 ![placement of the top level](runs/mesquite_sgf_place.png)
 
-The design is not signed off. In the routed pass the bank went to GDS and
-through the sign-off command's layout, decks and timing groups (routing,
-DRC and LVS clean; timing, slew, clock slew and func IR drop missed, with
-no ECO stage yet). The top went through global route; its detailed route was
-stopped in its second pass, so the top has no GDS and no sign-off run yet
-(see Status and the run record "Routed pass of both levels"). The RTL is
-frozen (specification, RTL freeze).
+The design is not signed off. Both levels are routed to GDS and have been
+through every group of the sign-off command in all three modes. The bank
+comes out OPEN (23 checks pass; timing, slew, clock slew and func IR drop
+are open in `signoff/pending`) and the top FAIL (see Status and the run
+record "Extracted views and the top's route"). The ECO stage repairs the
+bank's timing but its detailed route does not converge yet, so the final
+databases are the routed ones. The RTL is frozen (specification, RTL
+freeze).
 
 ## Targets and results
 
 | target (the specification's) | measured | run |
 |---|---|---|
 | core clock 800 MHz at SS, placed WNS within 5% of the period | bank +0.5 ps, top +0.2 ps (estimated parasitics, ideal clocks) | Routed pass of both levels |
-| setup and hold in every mode at SS and FF (signed off) | not signed off. Routed bank, before any ECO: func setup -92.5 ps at SS (259 endpoints), hold -29.7 ps at FF in every mode (33 endpoints, scan links). Top at global route: WNS -60.1 ps (a scan input at its 200 ps func budget, lane age and address inputs), hold -3.3 ps | `signoff run signoff/sgf_bank.toml --only layout,decks,timing`; Routed pass of both levels |
+| setup and hold in every mode at SS and FF (signed off) | not signed off. Routed bank (no repair): func setup -92.5 ps at SS (259 endpoints), hold -29.7 ps at FF in every mode (33 endpoints, scan links). Routed top: func setup -125.4 ps at SS (a scan input at its 200 ps func budget), hold -1,229.7 ps in capture and shift on scan links into the `hclk` registers, which this build clocks 1.2 ns late | `signoff run` on each level (Extracted views and the top's route) |
 | lookup to result at most 8 core cycles | 7 cycles | bench run `test=workload` (`FIGURE lookup_latency 7`) |
 | 64-element gather spread over the banks in 16 cycles | 16 cycles | bench run `test=workload` (`FIGURE gather_cycles 16`) |
-| about 173,000 placed cells, 64 SRAM macros | 181,691 placed (8 x 20,506 + 17,643), 64 macros; 218,535 after clock trees and repair at global route (8 x 24,454 + 22,903) | Routed pass of both levels |
-| SLVT at most 35% of cells | bank 1.76% (final database), top 1.88% (global route) | own check `check-slvt` |
-| hold buffers under 10% of cell area | bank 2.91% (final database), top 8.83% (global route) | own check `check-hold` |
-| shift groups at least 2 ns apart, trees within 0.3 ns | missed: group 0 to 1 spacing 1,049.0 ps, tree spread 1,214.3 ps, at SS, because the `hclk` multiplexer takes group 0's root net as a sink of group 0's tree in the test modes | own check `check-spacing` on the top's global-routed database (Routed pass of both levels) |
-| static IR drop at most 3% per rail, both modes | func misses: routed bank 1.41% VDD and 1.77% VSS against 0.6% (sign-off command, workload power 50.8 mW); top 10.3% against 1.8% (first pass, estimated activity). Shift passed in the first pass (bank 0.21%, top 1.37%) and was not rerun | `signoff run signoff/sgf_bank.toml --only layout,decks,timing`; IR record "Static IR drop in shift and func" |
+| about 173,000 placed cells, 64 SRAM macros | 181,687 placed (8 x 20,506 + 17,639), 64 macros; 218,275 routed (8 x 24,454 + 22,643) | Routed pass of both levels; Extracted views and the top's route |
+| SLVT at most 35% of cells | bank 1.76%, top 1.95% (final databases) | own check `check-slvt` |
+| hold buffers under 10% of cell area | bank 2.91%, top 8.14% (final databases) | own check `check-hold` |
+| shift groups at least 2 ns apart, trees within 0.3 ns | routed top missed: group 0 to 1 1,053.2 ps, spread 1,230.3 ps at SS, because its tree put 37 delay buffers ahead of the `hclk` multiplexer's test input. With the clock stage's fix (dc0e00c), on a trial clock-tree database: 2,146.8 ps and 149.9 ps at SS, 2,249.2 ps and 129.1 ps at FF (pass); no routed top with it yet | own check `check-spacing` (Extracted views and the top's route) |
+| static IR drop at most 3% per rail, both modes | func: top 1.68% VDD and 1.50% VSS against 1.8% (pass); bank 1.41% VDD and 1.77% VSS against 0.6% (open). Shift: bank 0.206% VDD and 0.250% VSS against 0.6% (pass); top 1.398% VDD and 1.214% VSS against 1.8% (pass) | `signoff run` on each level; `make check-ir-shift-bank check-ir-shift-top` |
 | scan chains within a bank at most 400 flops, balanced within 10% | 12 chains of 352 or 353 flops per bank (final database) | own check `check-chains` |
-| scan shift and MBIST pass on the final netlist | scan shift and capture (8 patterns, no unknown flop) and the four-state reset pass on the bank's final netlist; MBIST passes in the bench (RTL) only; no final top netlist yet | `make gatesim-scan-bank gatesim-reset-bank` (Routed pass of both levels) |
-| sign-off of both levels in all three modes | bank, layout, decks and timing groups in all three modes at SS, TT and FF: 12 checks pass (placement, grid, macros, routing, DRC, LVS, power, corners, parasitics, SDC, constrained, exceptions); slack, electrical, clocks and IR fail. Top not run (not routed) | `signoff run signoff/sgf_bank.toml --only layout,decks,timing` (Routed pass of both levels) |
+| scan shift and MBIST pass on the final netlist | scan shift and capture with no unknown flop and the four-state reset pass on both final netlists (bank 8 patterns; top with all eight banks, 104 chains, 2 patterns, 835 s); the sign-off command's gate-level runs, MBIST among them, pass 24 of 24 on the bank's and the top's synthesised and final netlists after the assertion change (`--only gatesim`) | `make gatesim-scan-top gatesim-reset-top`; `signoff run ... --only gatesim` |
+| sign-off of both levels in all three modes | bank OPEN: 23 checks pass, slack, electrical, clocks and IR open. Top FAIL: 20 pass; structure, equiv, rtl and gatesim passed afterwards with `--only` after configuration and assertion changes; slack, clocks, electrical, DRC (V6 spacing in the core grid) and levels stay open | `signoff run signoff/sgf_bank.toml --record`, `signoff run signoff/mesquite_sgf.toml --record` (Extracted views and the top's route) |
 | coverage 90% of lines and branches | bank 100% and 100%, top 99.7% and 99.4% | `signoff run ... --only coverage` |
 | mutants 26 of 30 and 14 of 20 in control logic | top 28 of 30 and 19 of 20, bank 28 of 30 and 19 of 20 | `signoff run ... --only mutants` at each level |
 
@@ -43,52 +44,42 @@ frozen (specification, RTL freeze).
 
 Landed at this commit: the specification, interface and integration
 documents, the design review table (DR-1 to DR-12 and the later reviews), the
-constraints of both levels in `func`, `capture` and `shift`, the frozen RTL,
-the self-checking testbench with its reference model (twelve runs, 24 s
-together), the protocol models, and the flow of both levels. Synthesis,
-placement, clock trees and global routing with repair have run at both
-levels; detailed routing, fill, the final database, GDS streaming and the
-views at the bank. The ECO stage has run once and stopped in hold repair. The project's own checks
-are in place and each was seen failing on a bad input: SLVT share, hold
-buffer area, scan chains and groups, group spacing in shift, flat timing
-across the hierarchy, shift-mode IR drop with IR maps, the scan shift and
-capture simulation and the four-state reset simulation. `make signoff`
+constraints of both levels in `func`, `capture` and `shift`, the frozen RTL
+(with the changes listed in the specification's RTL freeze section), the
+self-checking testbench with its reference model (twelve runs), the protocol
+models, and the flow of both levels from synthesis to GDS. Both levels have
+been routed to GDS and through every group of the sign-off command; the
+figures are in the run record "Extracted views and the top's route" and in
+`runs/signoff.csv`, which `signoff run --record` writes. The project's own
+checks are in place and each was seen failing on a bad input: SLVT share,
+hold buffer area, scan chains and groups, group spacing in shift, flat
+timing across the hierarchy, shift-mode IR drop with IR maps, the scan shift
+and capture simulation and the four-state reset simulation. `make signoff`
 builds both levels to GDS and runs the sign-off command and those checks; it
 has not been run end to end.
 
 Open, with the cause of each in the run records and a row each in
 `signoff/pending`:
 
-- The routed bank has not been through the ECO stage (its one run stopped
-  with RSZ-0074 in hold repair), and the flow's own timer reads the bank's
-  worst sign-off path 518 ps better than the sign-off command (cause not
-  found). The sign-off command
-  finds func setup -92.5 ps at SS (a stage-3 set register to a window entry's
-  clock-gate enable), hold -29.7 ps at FF on scan links, 462 pins over the
-  slew limit at SS, clock slew up to 196 ps at TT, and func IR drop of 1.77%
-  against 0.6%. Its function, logic and project groups were not run on the
-  routed bank.
-- The top has no routed layout: its detailed route left 15,629 markers
-  after its first pass and was stopped in its second.
-- The bank's global route needs the four complex gates that synthesis leaves
-  out at the top: without them its M4 overflowed beside the register files'
-  pin edges. With them it met the tree at +2.2 ps and global route at
-  -88.4 ps, with a -40.7 ps hold miss on a scan link.
-- The top misses timing at global route by 60.1 ps: a `scan_in` port to a
-  bank at the 200 ps func budget across 450 um, and the lane age and address
-  inputs at the insert slot and `head_bank` registers.
-- In the test modes the `hclk` multiplexer takes `group_clk[0]`, which the
-  tree builder makes a sink of group 0's tree, so the `hclk` registers are
-  clocked 1.2 ns after group 0's and the group spacing fails.
-- Func IR drop misses at both levels: the routed bank reads 1.77% against
-  0.6% in the sign-off command, and the top read 10.3% against 1.8% with
-  estimated activity in the first full pass (not rerun). A denser grid (bank
-  M5 straps over the arrays and a top M8/M9 mesh) reached 0.37% in the bank
-  and 4.3% at the top on trial databases; the top's limit needs more bumps
-  or lower register-file clock power. The shift-mode IR check was not rerun
-  in this pass, because its feed points come from the top's final database.
-- RTL assertions can fire before reset when a simulation starts from random
-  state, because the reset synchroniser's output is random for two cycles.
+- The ECO stage repairs the bank's timing on the routed parasitics (setup
+  -92.5 to -2.6 ps, hold -29.7 to +15.0 ps), but its detailed route drew
+  hundreds of thousands of markers in its first pass in three runs and was
+  stopped; the cause is not found. The final databases are the routed ones
+  (`FINAL_SOURCE ?= 5_route`), so the bank's sign-off keeps its timing,
+  slew, clock slew and func IR misses.
+- The routed top was built before the clock stage's `hclk` change: in the
+  test modes its `hclk` registers are clocked 1.2 ns late, which fails group
+  spacing, the top's hold in capture and shift (-1,229.7 ps) and its port
+  skew there. The change passes group spacing on a trial clock-tree
+  database; no routed top has been built with it.
+- The top misses func setup by 125.4 ps on a scan input at its 200 ps func
+  budget across the die, clock slew (105 ps at TT against 60) and V6
+  spacing in its core grid's via stacks (37,734 markers).
+- Func IR drop misses in the bank (1.77% against 0.6%); the top passes
+  (1.68% against 1.8%).
+- Flat timing across both levels fails where the levels' own sign-off does:
+  the scan input in func (-198.6 ps flat), the bank's scan-link hold at FF
+  (-29.7 ps) and the `hclk` hold in the test modes (-1,229.7 ps).
 
 ## Tools
 
