@@ -356,6 +356,9 @@ sessions (``make -f Makefile.checks``, ``make -f Makefile.gatesim``,
    * - ``check-spacing-db`` (SS, FF)
      - fail: SS group 0 to 1 1,053.2 ps, spread 1,230.3 ps; FF 1,518.8 ps
        and 856.6 ps (the ``hclk`` registers, as above)
+   * - ``check-spacing-flat`` (SS, FF)
+     - fail: with every bank register, SS group 0 to 1 1,031.0 ps, spread
+       1,229.8 ps; FF 1,482.6 ps and 862.2 ps
    * - ``check-flat`` func SS
      - fail: setup -198.6 ps, ``scan_in[53]`` to a register in ``u_bank4``
        whose clock arrives 84 ps before the mean that the input budget

@@ -100,7 +100,7 @@ rumur (Debian package `rumur`).
 | `make sim` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make bank-place`, `make top-place` | synthesis, floorplan and placement of each level into `build/` |
-| `make bank-final`, `make top-final` | clock tree, global and detailed route, fill, ECO, final database, netlist and GDS (stages `*-cts`, `*-grt`, `*-route`, `*-eco`) |
+| `make bank-final`, `make top-final` | clock tree, global and detailed route, fill, final database, netlist and GDS (stages `*-cts`, `*-grt`, `*-route`); the ECO stage (`*-eco`) feeds the final database only with `FINAL_SOURCE=5_eco` |
 | `make bank-abstract` | the bank's LEF and Liberty per corner, the top's views of it |
 | `klayout -zz -rd gds=... -rd out=... -r scripts/gds_picture.py` | a PNG of a GDS in KLayout's layout view |
 
