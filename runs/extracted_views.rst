@@ -18,8 +18,9 @@ Runs of this pass, in order:
   (``flow/sgf_bank/abstract.tcl``, one corner a session, 2 threads each);
 - the top from floorplan to GDS with the flow at 759b306 on those views
   (``make top-grt``, ``make top-route``, ``make top-final``, 8 threads);
-- a trial of the top's clock stage with the ``hclk`` change (flow at dc0e00c,
-  2 threads) on the top's placed database of the run above;
+- a trial of the top's clock stage (flow at dc0e00c, 2 threads) and global
+  route stage (8 threads) with the ``hclk`` change, on the top's placed
+  database of the run above;
 - six runs of the ECO stage on the bank (4 or 6 threads), none to the end;
 - the sign-off command on both levels.
 
@@ -102,9 +103,15 @@ At FF it passed too: group 0 to 1 2,249.2 ps, spread 129.1 ps. The trial's
 clock stage ended at -20.7 ps WNS at SS and -71.7 ps hold (-55.1 ps at FF),
 42 setup and 24 hold endpoints failing, against -12.0 ps, -72.3 ps
 (-50.3 ps) and 17 and 13 in the top run of this pass without the change.
-The trial was not taken further than the clock stage: the top that was
-routed in this pass was built before the change, and its group spacing
-still fails (below).
+The trial went on through the global route stage (``flow/mesquite_sgf/route.tcl``
+at dc0e00c, 8 threads): 22,715 cells, 3,671.4 um2, WNS -133.2 ps at SS
+(``scan_in[54]`` to ``u_bank4``, as in the routed top), hold +15.3 ps at SS
+and -13.8 ps at FF, 111 setup and 3 hold endpoints failing. Group spacing on
+that database (shift, placement parasitics) passes at SS (group 0 to 1
+2,177.5 ps, spread 150.5 ps) and at FF (2,268.0 ps and 128.9 ps), and hold
+buffers take 8.27% of cell area (pass). The trial was not routed in
+detail: the top that was routed in this pass was built before the change,
+and its group spacing still fails (below).
 
 The ECO stage on the bank
 -------------------------
@@ -386,8 +393,8 @@ sessions (``make -f Makefile.checks``, ``make -f Makefile.gatesim``,
 Not run in this pass
 --------------------
 
-- No routed top with the ``hclk`` change: the trial stopped after the clock
-  stage, so its global route, detailed route and sign-off are not known.
+- No routed top with the ``hclk`` change: the trial stopped after global
+  route, so its detailed route and sign-off are not known.
 - No ECO stage to the end, at either level; the top's ECO was not tried.
 - The fix of the top's V6 spacing (a ``-cut_pitch`` on the core grid's
   stack from M2 to M7) is not written; the cause is read from the markers'

@@ -228,3 +228,13 @@ figure.
      - not run
      - not reported
      - Extracted views and the top's route
+   * - ``hclk`` trial, global route
+     - ``mesquite_sgf``
+     - global route
+     - -133.2
+     - -1,819
+     - +15.3 (SS), -13.8 (FF)
+     - not reported
+     - not run
+     - 3,671.4
+     - Extracted views and the top's route

@@ -32,7 +32,7 @@ freeze).
 | about 173,000 placed cells, 64 SRAM macros | 181,687 placed (8 x 20,506 + 17,639), 64 macros; 218,275 routed (8 x 24,454 + 22,643) | Routed pass of both levels; Extracted views and the top's route |
 | SLVT at most 35% of cells | bank 1.76%, top 1.95% (final databases) | own check `check-slvt` |
 | hold buffers under 10% of cell area | bank 2.91%, top 8.14% (final databases) | own check `check-hold` |
-| shift groups at least 2 ns apart, trees within 0.3 ns | routed top missed: group 0 to 1 1,053.2 ps, spread 1,230.3 ps at SS, because its tree put 37 delay buffers ahead of the `hclk` multiplexer's test input. With the clock stage's fix (dc0e00c), on a trial clock-tree database: 2,146.8 ps and 149.9 ps at SS, 2,249.2 ps and 129.1 ps at FF (pass); no routed top with it yet | own check `check-spacing` (Extracted views and the top's route) |
+| shift groups at least 2 ns apart, trees within 0.3 ns | routed top missed: group 0 to 1 1,053.2 ps, spread 1,230.3 ps at SS, because its tree put 37 delay buffers ahead of the `hclk` multiplexer's test input. With the clock stage's fix (dc0e00c), on a trial top's global-routed database: 2,177.5 ps and 150.5 ps at SS, 2,268.0 ps and 128.9 ps at FF (pass); no top with it routed in detail yet | own check `check-spacing` (Extracted views and the top's route) |
 | static IR drop at most 3% per rail, both modes | func: top 1.68% VDD and 1.50% VSS against 1.8% (pass); bank 1.41% VDD and 1.77% VSS against 0.6% (open). Shift: bank 0.206% VDD and 0.250% VSS against 0.6% (pass); top 1.398% VDD and 1.214% VSS against 1.8% (pass) | `signoff run` on each level; `make check-ir-shift-bank check-ir-shift-top` |
 | scan chains within a bank at most 400 flops, balanced within 10% | 12 chains of 352 or 353 flops per bank (final database) | own check `check-chains` |
 | scan shift and MBIST pass on the final netlist | scan shift and capture with no unknown flop and the four-state reset pass on both final netlists (bank 8 patterns; top with all eight banks, 104 chains, 2 patterns, 835 s); the sign-off command's gate-level runs, MBIST among them, pass 24 of 24 on the bank's and the top's synthesised and final netlists after the assertion change (`--only gatesim`) | `make gatesim-scan-top gatesim-reset-top`; `signoff run ... --only gatesim` |
@@ -70,8 +70,8 @@ Open, with the cause of each in the run records and a row each in
 - The routed top was built before the clock stage's `hclk` change: in the
   test modes its `hclk` registers are clocked 1.2 ns late, which fails group
   spacing, the top's hold in capture and shift (-1,229.7 ps) and its port
-  skew there. The change passes group spacing on a trial clock-tree
-  database; no routed top has been built with it.
+  skew there. The change passes group spacing on a trial top through
+  global route; no top with it has been routed in detail.
 - The top misses func setup by 125.4 ps on a scan input at its 200 ps func
   budget across the die, clock slew (105 ps at TT against 60) and V6
   spacing in its core grid's via stacks (37,734 markers).
