@@ -6,8 +6,8 @@ on the routed bank, wrote the bank's timing views again on the right
 parasitics, routed the top to GDS on those views, and ran the sign-off
 command on both levels. It also moved the ``hclk`` multiplexer's test input
 off group 0's tree, rewrote the ECO stage (whose detailed route does not
-converge yet) and moved one RTL assertion after the sign-off command's
-gate-level simulation failed on it.
+converge yet) and made the RTL assertions wait for reset after the
+sign-off command's gate-level simulation failed on them.
 
 Runs of this pass, in order:
 
@@ -35,8 +35,9 @@ hundredth. The sign-off command extracts with the same rules file
 (``rcx_patterns.rules``) and writes and reads a SPEF file; the flow handed
 the extraction to the timer directly. A third session that extracted, wrote
 a SPEF file and read it back also read -92.48 ps. Handed over directly, the
-timer saw about a third of each net's capacitance (the first buffer after
-``r3_set[2]_reg``: 10.39 fF against 32.16 fF through the file), and the
+timer saw a third to two thirds of the capacitance of that path's nets (the
+first buffer after ``r3_set[2]_reg``: 10.39 fF against 32.16 fF through the
+file; the flop's own output: 4.47 fF against 7.37 fF), and the
 launch clock arrived 151 ps earlier (222.1 against 373.6 ps).
 
 Everything that read extracted parasitics in the flow was affected: the
@@ -260,7 +261,7 @@ every group in all three modes at SS, TT and FF::
 
 Passed: lock, placement, grid, size, structure, design, LVS, crossings,
 macros, rtl, equiv, parasitics, corners, routing, coverage, power (50.8 mW),
-exceptions, constrained, clocks' other items, SDC, bench (15 runs), gatesim
+exceptions, constrained, SDC, bench (15 runs), gatesim
 (24 runs), DRC and mutants. The four open checks carry the figures of the
 routed pass, since the database is the same: func setup -92.5 ps at SS
 (259 endpoints) and hold -29.7 ps at FF (33 endpoints); 462 pins over the
