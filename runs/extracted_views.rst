@@ -269,6 +269,11 @@ routed pass, since the database is the same: func setup -92.5 ps at SS
 pins; func IR drop 1.41% on VDD and 1.77% on VSS against 0.6%. The run wrote
 its figures to ``runs/signoff.csv``.
 
+A second full run after the assertion flags of 91c2806 (configuration, RTL
+and constraints as at 2a1a353; ``-j 12``, 885 s) gave the same verdict with
+the same figures: ``SIGNOFF OPEN sgf_bank (not signed off): 23 passed;
+open: ir, slack, clocks, electrical``, gatesim 24 of 24 among the passes.
+
 An earlier full run on the same database, with the RTL before ae42ecc, had
 failed gatesim in all 24 runs: the response crossbar's assertion fired
 before reset from seeds 1 and 3 and from all ones. The assertion moved to
@@ -335,7 +340,9 @@ The rest stay open, each with its row in ``signoff/pending``:
   ``hclk`` path (0.655 ns at the multiplexer's output gate);
 - drc: 37,734 V6 spacing markers (V6.S.1-2-3) in the core grid's via stacks
   from M2 to M7, whose V6 arrays stand at the default pitch;
-- levels: the bank's own run predates the assertion flags of 91c2806.
+- levels: the bank's own run predated the assertion flags of 91c2806 when
+  the top's run ended; the bank's run has been repeated since (OPEN), the
+  top's not.
 
 The top's hold and clock figures in the test modes come from the ``hclk``
 multiplexer, which the clock stage of dc0e00c puts back on group 0's
@@ -400,8 +407,8 @@ Not run in this pass
 - The fix of the top's V6 spacing (a ``-cut_pitch`` on the core grid's
   stack from M2 to M7) is not written; the cause is read from the markers'
   rule and place only.
-- No full sign-off run after 91c2806 and 1178c02 at either level; the
-  checks they settle were run with ``--only``.
+- No full sign-off run of the top after 91c2806 and 1178c02; the checks
+  they settle were run with ``--only``. The bank's full run was repeated.
 - ``make signoff`` has not run end to end from a clean checkout.
 - The bank's views were not written again after the bank's RTL change of
   91c2806, which changes no logic; the bank's layout was not rebuilt.
