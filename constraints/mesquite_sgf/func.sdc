@@ -28,5 +28,11 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # scan ports, idle in mission mode
 set_input_delay {*}$core -max 200 [get_ports scan_in]
 set_input_delay {*}$core -min 0 [get_ports scan_in]
+# scan_en is held low in mission mode, so every chain's first flop takes its functional input
+# and no scan_in bit reaches a register. The banks are timed by their Liberty views, which keep
+# the setup arcs of their scan inputs in every mode; those paths are false here (on the first
+# routed top they missed setup by 125.4 ps across the die). The scan chain check shows that each
+# scan_in port reaches scan-data inputs only: flops' SI pins, lockup latches and the banks' scan inputs.
+set_false_path -from [get_ports scan_in]
 set_output_delay {*}$core -max 200 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]

@@ -11,6 +11,7 @@ set mux_output_master AO21x2_ASAP7_75t_L
 set hold_margin 15
 set delay_buffer BUFx4_ASAP7_75t_L
 set clock_wire_length 100
+set clock_max_slew 60
 
 # insertion delay of a hardened block's registers behind its clock pin, from its view
 proc view_insertion {view} {
@@ -207,6 +208,10 @@ set detached [detach_macro_clocks sgf_bank clk]
 
 # One tree after each multiplexer. Level balancing keeps the lane ports' gated subtrees
 # level with the free branches, which spread the top's registers from 382 to 832 ps without it.
+# The tree builder takes the Liberty's 320 ps as its slew limit. The clock-pin limit is 60 ps at
+# TT: on the first routed top 113 register clock pins read up to 105 ps there, on leaf nets that
+# spanned up to 100 um. At SS the tree is held to that figure, which leaves TT below it.
+configure_cts_characterization -max_slew $clock_max_slew
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
@@ -244,6 +249,20 @@ dict for {mux pins} $group_pins {
   lappend block_buffers [attach_block_clocks [mux_root $block $mux $mux_output_gate] $pins $clock_root_buffer]
 }
 repair_clock_nets -max_wire_length $clock_wire_length
+
+# Each bank's clock pin gets a strong buffer of its own beside it. On the first routed top one
+# repeater drove both banks of a group across the spine (43.8 fF), and the banks' clock pins
+# read 106 ps of slew at SS against the 60 ps limit at TT. The two banks of a group get equal
+# stages, so their balance stays; the alignment below reads the arrivals through them.
+foreach entry $detached {
+  lassign $entry name pin net
+  lassign [[[$block findInst $name] findITerm $pin] getAvgXY] found x y
+  if {!$found} {
+    error "clock: no pin shape at $name/$pin"
+  }
+  insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $name/$pin] -buffer_name ${name}_clock \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 join_fences 0.0
 detailed_placement
 

@@ -12,7 +12,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# the stacks' v6 arrays at the default pitch stand 34 nm apart and the deck wants 45
+# (V6.S.1-2-3 at sign-off on the first routed top), as at the banks' m6 to m7 connection
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # v8 arrays at the default pitch break the deck's wire rules
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
