@@ -12,42 +12,6 @@ proc read_routed_parasitics {spef} {
   }
 }
 
-# The pins of every signal net with their cells' places, to find the nets that repair and
-# legalisation changed.
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set list {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,],[$inst getOrient]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend list [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $list]
-  }
-  return $pins
-}
-
-# The wires of each changed net go, so that the detailed route draws it again on the
-# guides of the incremental global route.
-proc destroy_changed_wires {names} {
-  set block [ord::get_db_block]
-  set destroyed 0
-  foreach name $names {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "eco: [llength $names] nets changed, $destroyed routed wires destroyed"
-}
-
 # Legalisation after repair. Where the diamond search leaves a cell unplaced (DPL-0036), the
 # database before legalisation is kept for diagnosis and the search runs over a wider window.
 proc legalise_repairs {stage} {
@@ -58,47 +22,6 @@ proc legalise_repairs {stage} {
   write_db $out_dir/${stage}_unlegalised.odb
   puts "legalise: $message; kept $out_dir/${stage}_unlegalised.odb, searching again over a wider window"
   detailed_placement -max_displacement {2000 400}
-}
-
-# The incremental global route marks a net for routing when one of its pins is connected
-# while it runs. Each changed net gets one pin taken off and put back for that.
-proc mark_changed_nets {names} {
-  set block [ord::get_db_block]
-  foreach name $names {
-    set net [$block findNet $name]
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-}
-
-# The nets whose pins changed or moved since the snapshot "before", and the nets of every
-# cell that was resized, whose pin shapes may differ from those that the wires reach
-proc changed_nets {before masters} {
-  set names {}
-  dict for {name pins} [net_pins] {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      dict set names $name 1
-    }
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    # a change of threshold flavour alone keeps the layout of every pin
-    set base_before [regsub {_ASAP7_75t_[A-Z]+$} [expr {[dict exists $masters $name] ? [dict get $masters $name] : ""}] {}]
-    set base_after [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}]
-    if {![dict exists $masters $name] || $base_before eq $base_after} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set names [$net getName] 1
-      }
-    }
-  }
-  return [dict keys $names]
 }
 
 # The master of every placed cell, to find the cells that repair added or resized
@@ -133,47 +56,149 @@ proc legalise_changed_cells {stage before} {
   }
 }
 
-# One round: repair on the routed parasitics, legalise, route what changed, fill. The level's
+# The clock pins of a clock net's registers and clock gates (neither buffers nor blocks), with
+# their slew at ss in ps
+proc clock_net_sink_slews {net} {
+  set slews {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    lappend slews [list $iterm [get_property $pin slew_max]]
+  }
+  return $slews
+}
+
+# Clock leaf nets whose register pins read more slew than the limit get a second driver: a copy
+# of their buffer, fed from the same net, takes the half of the sinks on the far side along the
+# longer extent, and stands at their centre; the first keeps its place. Both halves keep the same
+# number of stages, so the tree's balance moves by the wire alone. The clock-pin slew limit holds
+# at TT; on the routed bank the wire sets these slews, which read nearly the same at ss (202 ps)
+# as at TT (196 ps), so the ss figure is held to the limit.
+proc split_slow_clock_leaves {max_slew_ps} {
+  set block [ord::get_db_block]
+  set split {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set slews [clock_net_sink_slews $net]
+    set worst [tcl::mathfunc::max 0 {*}[lmap entry $slews {lindex $entry 1}]]
+    if {$worst <= $max_slew_ps} {
+      continue
+    }
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$span_x >= $span_y ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set near [lrange $sinks 0 [expr {$half - 1}]]
+    set far [lrange $sinks $half end]
+    set at [lindex [$driver getLocation] [expr {$axis - 1}]]
+    set mean_near [expr {[tcl::mathop::+ {*}[lmap entry $near {lindex $entry $axis}]] / double([llength $near])}]
+    set mean_far [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry $axis}]] / double([llength $far])}]
+    if {abs($mean_near - $at) > abs($mean_far - $at)} {
+      lassign [list $far $near] near far
+    }
+    set input_net [[$driver findITerm A] getNet]
+    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm Y] connect $copy_net
+    foreach entry $far {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    lappend split [format "%s (%.1f ps, %d sinks)" [$net getName] $worst [llength $sinks]]
+  }
+  puts "eco: [llength $split] clock nets split: [join $split {; }]"
+  return [llength $split]
+}
+
+# Every routed wire of a signal or clock net goes; the power grid stays.
+proc destroy_all_wires {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: $destroyed routed wires destroyed"
+}
+
+# One round: repair on the routed parasitics, legalise, route again, fill. The level's
 # route_settings procedure sets its routing layers and global route capacities.
-# Repair runs before the incremental global route: inside it the resizer estimates each net
-# that it changes from global routes, and on the guides of a routed database it stopped with
-# RSZ-0074 (a net whose guides reach one of its two pins). Outside it, the changed nets are
-# estimated on placement and the rest keep their extracted parasitics.
-proc eco_round {stage fence_margin hold_margin} {
+# Repair reads the extraction of the routed wires through a SPEF file; the nets that it changes
+# are estimated on placement. Every wire is then routed again. Routed over the old wires of the
+# nets that it kept, the detailed route drew 345,507 to 470,530 markers at 30% of its first pass
+# in three runs, whether the global route was fresh or incremental on the kept guides; with
+# the old wires gone it routes the design as the routed stage did.
+proc eco_round {stage fence_margin hold_margin setup_margin clock_slew_ps} {
   global out_dir reports filler_cells backend_corners
   set spef $out_dir/${stage}_before.spef
   read_routed_parasitics $spef
   remove_stage_fillers
-  set before [net_pins]
   set masters [cell_masters]
 
-  # Repair runs inside the incremental global route, which loads the guides that the routed
-  # database keeps, so that the detailed route redraws only the nets that change. Outside it,
-  # the router's database callbacks crashed on the first cell that repair swapped; with a
-  # fresh global route of the whole design, the detailed route drew every net again over its
-  # old wires (345,507 markers at 30% of its first pass). On the kept guides the resizer's
-  # estimate of a rebuffered net stopped with RSZ-0074 (guides that reach one of its two
-  # pins), so setup repair sizes and swaps cells and inserts no buffers; hold repair inserts
-  # its delay cells beside the pins.
-  route_settings
-  global_route -start_incremental
   estimate_parasitics -placement
   foreach corner $backend_corners {
     read_spef -corner $corner $spef
   }
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-  repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+  split_slow_clock_leaves $clock_slew_ps
+  repair_electrical -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 
   join_fences $fence_margin
   legalise_changed_cells $stage $masters
-  set changed [changed_nets $before $masters]
-  mark_changed_nets $changed
-  destroy_changed_wires $changed
-  global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+  destroy_all_wires
+  route_settings
+  global_route -congestion_report_file $reports/${stage}_congestion.rpt
+  write_db $out_dir/${stage}_grt.odb
   detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
   check_antennas -report_file $reports/${stage}_antenna.rpt
 
