@@ -56,8 +56,8 @@ proc legalise_changed_cells {stage before} {
   }
 }
 
-# The clock pins of a clock net's registers and clock gates (neither buffers nor blocks), with
-# their slew at ss in ps
+# The clock pins of a clock net's flops, latches and clock gates, with their slew at ss in ps;
+# the tree's buffers, its dummy loads and the register files are left out
 proc clock_net_sink_slews {net} {
   set slews {}
   foreach iterm [$net getITerms] {
@@ -65,7 +65,7 @@ proc clock_net_sink_slews {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || [string match BUF* [[$inst getMaster] getName]]} {
+    if {![regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
       continue
     }
     set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]

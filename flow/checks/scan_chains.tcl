@@ -85,6 +85,44 @@ proc next_stages {net} {
   return $found
 }
 
+# The loads that a scan input port reaches through buffers and inverters, other than the
+# scan-data inputs of a chain (a flop's SI, a lockup latch's D, a block's scan input). The func
+# mode constraints take scan_in as a false path, since scan_en low deselects every SI pin; that
+# holds only while no such other load exists.
+proc port_other_loads {net} {
+  set found {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      set cell [$master getName]
+      if {[$master isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin]} {
+        continue
+      } elseif {[string match SDFH* $cell] && $pin eq "SI"} {
+        continue
+      } elseif {[string match DLL* $cell] && $pin eq "D"} {
+        continue
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $cell]} {
+        lappend queue [output_net $inst]
+      } else {
+        lappend found "[$inst getName]/$pin"
+      }
+    }
+  }
+  return $found
+}
+
 # The scan group of a clock net: the group multiplexer of sgf_test_ctrl that it comes from,
 # through buffers, inverters and clock gates, or the clock port where the level has no
 # multiplexers. The fabric clock multiplexer passes group 0 in the test modes, so its
@@ -214,6 +252,10 @@ set own_lengths {}
 foreach index [lsort -integer $ports] {
   set port "scan_in\[$index\]"
   set net [[$block findBTerm $port] getNet]
+  set others [port_other_loads $net]
+  if {[llength $others]} {
+    fail "$port reaches [llength $others] pins that are no scan-data inputs, such as [lrange $others 0 2]"
+  }
   set length 0
   set inversions 0
   set stages {}
