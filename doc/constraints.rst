@@ -289,8 +289,22 @@ Exceptions
      - The clocks are asynchronous, and every path between them ends in a
        two-flop synchroniser (the BIST request into ``clk``, 11 status bits
        into ``hclk``). The bound is one ``clk`` period.
+   * - func (top)
+     - ``set_false_path -from [get_ports scan_in]``, once the ports have
+       loads
+     - ``scan_en`` is held low in mission mode, so every chain's first flop
+       takes its functional input and no ``scan_in`` bit reaches a register.
+       The banks are timed by their Liberty views, which keep the setup arcs
+       of their scan inputs in every mode, so without the exception the
+       timer read a mission path from ``scan_in[53]`` across the die into
+       ``u_bank4`` (125.4 ps short on the first routed top). The chain check
+       of the project's own checks fails when a ``scan_in`` port reaches any
+       pin other than a scan-data input (a flop's SI, a lockup latch's D, a
+       bank's scan input). Before the chains are stitched the ports drive
+       nothing, and the exception is left out, since it would match no path.
 
-There is no multicycle path, no clock group and no disabled arc. The
+There is no multicycle path, no clock group and no disabled arc, and the one
+false path is the idle scan inputs' in func. The
 crossings are bounded rather than cut, so the sign-off's crossing check still
 sees every path between ``clk`` and ``hclk``. In the test modes the ``hclk``
 registers run on ``test_clk0``, so the same paths are timed there as ordinary
@@ -328,8 +342,9 @@ minimum delay (about 15 ps), which the flow repairs.
 
 The sign-off's early run on both synthesised netlists, with the port limits
 of this page in the configuration, passed the checks sdc, constrained and
-exceptions in all three modes. False paths on the chain pins in func would
-fail that run, because they match no path until the chains are stitched,
-which is one more reason why the chain pins carry budgets in func. Nothing
+exceptions in all three modes. An unconditional false path on the chain pins
+in func would fail that run, because it matches no path until the chains are
+stitched; the chain pins therefore keep their func budgets, and the false path
+from ``scan_in`` stands only once the ports have loads. Nothing
 has been run on a placed database, and every figure of the budget tables is
 an estimate until then.

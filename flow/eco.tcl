@@ -179,14 +179,16 @@ proc eco_round {stage fence_margin hold_margin setup_margin clock_slew_ps} {
   read_routed_parasitics $spef
   remove_stage_fillers
   set masters [cell_masters]
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  split_slow_clock_leaves $clock_slew_ps
 
+  # nets that repair changes are estimated on placement, the others keep their extraction
+  # (with the leaves split after the first reading, repair stopped with EST-0104)
   estimate_parasitics -placement
   foreach corner $backend_corners {
     read_spef -corner $corner $spef
   }
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  split_slow_clock_leaves $clock_slew_ps
   repair_electrical -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin

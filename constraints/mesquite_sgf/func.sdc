@@ -33,6 +33,10 @@ set_input_delay {*}$core -min 0 [get_ports scan_in]
 # the setup arcs of their scan inputs in every mode; those paths are false here (on the first
 # routed top they missed setup by 125.4 ps across the die). The scan chain check shows that each
 # scan_in port reaches scan-data inputs only: flops' SI pins, lockup latches and the banks' scan inputs.
-set_false_path -from [get_ports scan_in]
+# Before the chains are stitched the ports drive nothing, and an exception must match a path,
+# so it stands only once they have loads.
+if {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]]} {
+  set_false_path -from [get_ports scan_in]
+}
 set_output_delay {*}$core -max 200 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
