@@ -313,6 +313,111 @@ proc attach_block_clocks {root pins buffer_master} {
   return $buffer
 }
 
+# The clock pins of a clock net's flops, latches and clock gates, with their slew at ss in ps;
+# the tree's buffers, its dummy loads and the register files are left out
+proc clock_net_sink_slews {net} {
+  set slews {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    lappend slews [list $iterm [get_property $pin slew_max]]
+  }
+  return $slews
+}
+
+# Clock leaf nets whose register pins read more slew than the limit get a second driver: a copy
+# of their buffer, fed from the same net, takes the sinks on the far side along the longer
+# extent and stands at their centre; the first keeps its place. The sinks part at the median
+# ("median") or at the widest gap between neighbours ("gap"), which parts two distant clusters.
+# Both parts keep the same number of stages, so the tree's balance moves by the wire alone.
+# The clock-pin slew limit holds at TT; where the wire sets these slews they read nearly the
+# same at ss as at TT (202 and 196 ps on the routed bank), so the ss figure is held to the limit.
+proc split_slow_clock_leaves {max_slew_ps rule} {
+  set block [ord::get_db_block]
+  set split {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set slews [clock_net_sink_slews $net]
+    set worst [tcl::mathfunc::max 0 {*}[lmap entry $slews {lindex $entry 1}]]
+    if {$worst <= $max_slew_ps} {
+      continue
+    }
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$span_x >= $span_y ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    if {$rule eq "gap"} {
+      set widest -1
+      for {set i 1} {$i < [llength $sinks]} {incr i} {
+        set gap [expr {[lindex $sinks $i $axis] - [lindex $sinks [expr {$i - 1}] $axis]}]
+        if {$gap > $widest} {
+          set widest $gap
+          set half $i
+        }
+      }
+    }
+    set near [lrange $sinks 0 [expr {$half - 1}]]
+    set far [lrange $sinks $half end]
+    set at [lindex [$driver getLocation] [expr {$axis - 1}]]
+    set mean_near [expr {[tcl::mathop::+ {*}[lmap entry $near {lindex $entry $axis}]] / double([llength $near])}]
+    set mean_far [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry $axis}]] / double([llength $far])}]
+    if {abs($mean_near - $at) > abs($mean_far - $at)} {
+      lassign [list $far $near] near far
+    }
+    set input_net [[$driver findITerm A] getNet]
+    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm Y] connect $copy_net
+    foreach entry $far {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    lappend split [format "%s (%.1f ps, %d sinks)" [$net getName] $worst [llength $sinks]]
+  }
+  puts "eco: [llength $split] clock nets split: [join $split {; }]"
+  return [llength $split]
+}
+
 proc remove_stage_fillers {} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {

@@ -56,100 +56,6 @@ proc legalise_changed_cells {stage before} {
   }
 }
 
-# The clock pins of a clock net's flops, latches and clock gates, with their slew at ss in ps;
-# the tree's buffers, its dummy loads and the register files are left out
-proc clock_net_sink_slews {net} {
-  set slews {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    lappend slews [list $iterm [get_property $pin slew_max]]
-  }
-  return $slews
-}
-
-# Clock leaf nets whose register pins read more slew than the limit get a second driver: a copy
-# of their buffer, fed from the same net, takes the half of the sinks on the far side along the
-# longer extent, and stands at their centre; the first keeps its place. Both halves keep the same
-# number of stages, so the tree's balance moves by the wire alone. The clock-pin slew limit holds
-# at TT; on the routed bank the wire sets these slews, which read nearly the same at ss (202 ps)
-# as at TT (196 ps), so the ss figure is held to the limit.
-proc split_slow_clock_leaves {max_slew_ps} {
-  set block [ord::get_db_block]
-  set split {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      continue
-    }
-    set slews [clock_net_sink_slews $net]
-    set worst [tcl::mathfunc::max 0 {*}[lmap entry $slews {lindex $entry 1}]]
-    if {$worst <= $max_slew_ps} {
-      continue
-    }
-    set sinks {}
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend sinks [list $iterm $x $y]
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$span_x >= $span_y ? 1 : 2}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sinks] / 2}]
-    set near [lrange $sinks 0 [expr {$half - 1}]]
-    set far [lrange $sinks $half end]
-    set at [lindex [$driver getLocation] [expr {$axis - 1}]]
-    set mean_near [expr {[tcl::mathop::+ {*}[lmap entry $near {lindex $entry $axis}]] / double([llength $near])}]
-    set mean_far [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry $axis}]] / double([llength $far])}]
-    if {abs($mean_near - $at) > abs($mean_far - $at)} {
-      lassign [list $far $near] near far
-    }
-    set input_net [[$driver findITerm A] getNet]
-    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
-    set copy_net [odb::dbNet_create $block [$net getName]_split]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect $input_net
-    [$copy findITerm Y] connect $copy_net
-    foreach entry $far {
-      set iterm [lindex $entry 0]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach entry $far {
-      set sum_x [expr {$sum_x + [lindex $entry 1]}]
-      set sum_y [expr {$sum_y + [lindex $entry 2]}]
-    }
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $copy setPlacementStatus PLACED
-    lappend split [format "%s (%.1f ps, %d sinks)" [$net getName] $worst [llength $sinks]]
-  }
-  puts "eco: [llength $split] clock nets split: [join $split {; }]"
-  return [llength $split]
-}
-
 # Every routed wire of a signal or clock net goes; the power grid stays.
 proc destroy_all_wires {} {
   set destroyed 0
@@ -181,7 +87,7 @@ proc eco_round {stage fence_margin hold_margin setup_margin clock_slew_ps} {
   set masters [cell_masters]
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-  split_slow_clock_leaves $clock_slew_ps
+  split_slow_clock_leaves $clock_slew_ps median
 
   # nets that repair changes are estimated on placement, the others keep their extraction
   # (with the leaves split after the first reading, repair stopped with EST-0104)

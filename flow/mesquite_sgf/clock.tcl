@@ -12,6 +12,8 @@ set hold_margin 15
 set delay_buffer BUFx4_ASAP7_75t_L
 set clock_wire_length 100
 set clock_max_slew 60
+# clock-pin slew at ss above which a leaf is parted (the limit is 60 ps at TT)
+set clock_leaf_slew 55
 
 # insertion delay of a hardened block's registers behind its clock pin, from its view
 proc view_insertion {view} {
@@ -215,6 +217,14 @@ configure_cts_characterization -max_slew $clock_max_slew
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Leaves of the lane ports' gated trees reach both the ports' entries and the spine's head and
+# tail registers, up to 135 um apart; their clock pins read up to 92 ps at TT on the placement
+# estimate with the slew limit above (105 ps on the first routed top). Each leaf whose registers
+# read more than the limit at ss is parted at its widest gap, with a copy of its buffer for the
+# far part.
+estimate_parasitics -placement
+split_slow_clock_leaves $clock_leaf_slew gap
 
 # the multiplexer gates drive their trees through a strong buffer beside them
 foreach mux $clock_muxes {
