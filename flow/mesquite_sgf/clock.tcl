@@ -225,6 +225,8 @@ set_propagated_clock [all_clocks]
 # far part.
 estimate_parasitics -placement
 split_slow_clock_leaves $clock_leaf_slew gap
+# the copies' nets are new to the estimate (the next buffer insertion stopped with EST-0104)
+estimate_parasitics -placement
 
 # the multiplexer gates drive their trees through a strong buffer beside them
 foreach mux $clock_muxes {
