@@ -218,15 +218,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# Leaves of the lane ports' gated trees reach both the ports' entries and the spine's head and
-# tail registers, up to 135 um apart; their clock pins read up to 92 ps at TT on the placement
-# estimate with the slew limit above (105 ps on the first routed top). Each leaf whose registers
-# read more than the limit at ss is parted at its widest gap, with a copy of its buffer for the
-# far part.
-estimate_parasitics -placement
-split_slow_clock_leaves $clock_leaf_slew gap
-# the copies' nets are new to the estimate (the next buffer insertion stopped with EST-0104)
-estimate_parasitics -placement
 
 # the multiplexer gates drive their trees through a strong buffer beside them
 foreach mux $clock_muxes {
@@ -281,6 +272,15 @@ detailed_placement
 # budgets follow the tree from here on
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+
+# Leaves of the lane ports' gated trees reach both the ports' entries and the spine's head and
+# tail registers, up to 135 um apart; their clock pins read up to 92 ps at TT on the placement
+# estimate with the slew limit above (105 ps on the first routed top). Each leaf whose registers
+# read more than the limit at ss is parted at its widest gap, with a copy of its buffer for the
+# far part. The copies' nets are estimated again before the next buffer insertion: estimated
+# before the tree's own edits, the insertion of the root buffers stopped with EST-0104.
+split_slow_clock_leaves $clock_leaf_slew gap
 estimate_parasitics -placement
 
 # Every bank's registers and the top's own registers are brought to one mean arrival at ss:
