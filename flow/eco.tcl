@@ -35,8 +35,11 @@ proc cell_masters {} {
 
 # Legalisation moves only the cells that repair added or resized: the others are locked
 # around it. With every cell free, it shifted cells under the routed wires of other nets,
-# and the detailed route then found 365,203 markers at 30% of its first pass.
-proc legalise_changed_cells {stage before} {
+# and the detailed route then found 365,203 markers at 30% of its first pass. The cells that
+# repair added join the fences they land in once the others are locked: joined before, 16
+# unchanged repeaters beside the register files' fences became members outside their regions,
+# and the placement check after the first full ECO route failed on them.
+proc legalise_changed_cells {stage before fence_margin} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -50,6 +53,7 @@ proc legalise_changed_cells {stage before} {
     }
   }
   puts "eco: [llength $locked] unchanged cells locked for legalisation"
+  join_fences $fence_margin
   legalise_repairs $stage
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -101,8 +105,8 @@ proc eco_round {stage fence_margin hold_margin setup_margin clock_slew_ps} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 
-  join_fences $fence_margin
-  legalise_changed_cells $stage $masters
+  legalise_changed_cells $stage $masters $fence_margin
+  check_placement
   destroy_all_wires
   route_settings
   # a handful of gcells beside the register files overflowed by one track in the first run,
@@ -111,6 +115,8 @@ proc eco_round {stage fence_margin hold_margin setup_margin clock_slew_ps} {
     -congestion_report_file $reports/${stage}_congestion.rpt
   write_db $out_dir/${stage}_grt.odb
   detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+  # the routed wires are kept before fill and the checks after it
+  write_db $out_dir/${stage}_unfilled.odb
   check_antennas -report_file $reports/${stage}_antenna.rpt
 
   filler_placement $filler_cells
