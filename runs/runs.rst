@@ -238,3 +238,33 @@ figure.
      - not run
      - 3,671.4
      - Extracted views and the top's route
+   * - second top, clock tree
+     - ``mesquite_sgf``
+     - clock tree
+     - -37.6
+     - -1,012
+     - -12.5 (SS), -39.7 (FF)
+     - not run
+     - not run
+     - not reported
+     - Second top route and the bank's ECO
+   * - second top, global route
+     - ``mesquite_sgf``
+     - global route
+     - -54.2
+     - -1,540
+     - +21.9 (SS), -1.3 (FF)
+     - 0
+     - not run
+     - 3,642.8
+     - Second top route and the bank's ECO
+   * - ECO stage, second run
+     - ``sgf_bank``
+     - detailed route (0 markers), then stopped at the placement check; no database
+     - +10.1 (repair, estimated for changed nets)
+     - not reported
+     - +15.0 (repair)
+     - 24 (one track each)
+     - 0
+     - not reported
+     - Second top route and the bank's ECO

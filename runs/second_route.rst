@@ -1,0 +1,242 @@
+Second top route and the bank's ECO
+===================================
+
+This pass routed the top again with the clock stage's ``hclk`` change and
+four further fixes drawn from the first routed top's sign-off run, and took
+the bank through its ECO stage to a routed database for the first time.
+
+Runs of this pass, in order:
+
+- the top from floorplan to global route, three times to the clock stage
+  (the second and third stopped with EST-0104, below), with the flow at
+  b901b01 on the bank's views of the record "Extracted views and the top's
+  route" (``make top-grt``, 8 threads), then its detailed route
+  (``make top-route``, 8 threads) and final stage;
+- the bank's ECO stage on the bank's routed database, twice (the first
+  stopped in global route with GRT-0116), with the flow at 85b86d4
+  (``make bank-eco``, 7 threads), then its final stage, views and chain
+  description (``FINAL_SOURCE=5_eco``);
+- the sign-off command on both levels, and the project's own checks.
+
+Changes
+-------
+
+V6 spacing in the top's core grid
+   The first routed top drew 37,734 V6.S.1-2-3 markers in the core grid's
+   via stacks from M2 to M7. On that top's floorplan database the stacks'
+   V6 arrays (``via6_7_544_36_1_8_66_66``) held eight 32 nm cuts 34 nm
+   apart. With ``-cut_pitch 0.078`` on that connection
+   (``flow/mesquite_sgf/pdn.tcl``), as the banks' M6 to M7 connection
+   already had, the array is ``via6_7_544_36_1_7_78_78``: seven cuts 46 nm
+   apart, against the deck's 45 nm.
+
+Scan inputs in func
+   The first routed top missed func setup by 125.4 ps from ``scan_in[53]``
+   across the die into ``u_bank4``. ``scan_en`` is held low in func, so no
+   scan input reaches a register, but the banks' Liberty views keep their
+   scan inputs' setup arcs in every mode. The func SDC now takes
+   ``scan_in`` as a false path once the ports have loads (the early run on
+   the synthesised top, where they have none, would otherwise fail the
+   exceptions check; with the condition it passes sdc, constrained and
+   exceptions). The proof is in the chain check: it now fails when a
+   ``scan_in`` port reaches any pin other than a scan-data input, and was
+   seen failing on a fixture that ties ``scan_in[0]`` to a flop's D
+   (``bad_scan_in_load``), passing on the routed bank and on both routed
+   tops. The constraints page lists the exception and its reason.
+
+Clock-pin slew at the top
+   The first routed top read up to 105.4 ps at TT on 113 register clock
+   pins against 60 ps, and 106 ps at SS on the banks' clock pins. Three
+   changes went into the clock stage:
+
+   - ``configure_cts_characterization -max_slew 60``. Alone it did not
+     help: on the clock-tree database with placement parasitics at TT
+     (a trend only), 113 of 1,726 register clock pins stood over 60 ps,
+     worst 91.8 ps, against 70 and 84.7 ps on the ``hclk`` trial's
+     database without it.
+   - A buffer beside each bank's clock pin, where one repeater had driven
+     the two banks of a group across the spine. The banks' pins then read
+     17 to 18 ps at TT on the same estimate, against 100 to 279 ps.
+   - The leaves over the limit are parted: the lane ports' gated leaves
+     reached both the ports' entries and the spine's ``head_*`` and
+     ``tail_*`` registers, up to 135 um apart. Each leaf whose registers
+     read over 55 ps at SS gets a copy of its buffer, fed from the same
+     net, for the part beyond its widest gap. It parted 23 leaves; no
+     register clock pin then stood over 60 ps at TT on the estimate
+     (worst 47.6 ps). The split first ran right after the tree was built
+     and stopped the stage twice with EST-0104 (the root buffers'
+     insertion after the estimate); it now runs once the budgets are read.
+
+ECO stage
+   Over the kept wires of the nets that it did not change, the ECO stage's
+   detailed route had drawn 345,507 to 470,530 markers at 30% of its first
+   pass in three runs. The stage now destroys every routed wire after
+   repair and routes the whole block again on a fresh global route, repairs
+   slew and load on the routed parasitics as well as setup (10 ps margin)
+   and hold (15 ps), and parts clock leaves as above (at the median). Its
+   first run stopped in global route with GRT-0116 on about 20 gcells
+   beside the register files, each one track over; the global route now
+   takes 100 congestion passes and leaves such a remainder to the detailed
+   route.
+
+The top
+-------
+
+The top's stages (SS unless named; estimated parasitics up to global route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - WNS (ps)
+     - hold (ps)
+     - failing setup / hold
+     - time (s)
+   * - placement
+     - 17,663
+     - +0.4
+     - -
+     - 0 / -
+     - 169
+   * - clock tree
+     - 21,966
+     - -37.6 (FF +118.3)
+     - -12.5 SS, -39.7 FF
+     - 72 / 15
+     - 1,080
+   * - global route
+     - 22,496 (3,642.8 um2, 71.4% of the core)
+     - -54.2 (FF +107.4)
+     - +21.9 SS, -1.3 FF
+     - 93 / 1
+     - 1,044
+
+The clock stage's log::
+
+    eco: 23 clock nets split: clknet_leaf_7_group_clk\[0\]_regs (80.9 ps, 4 sinks); ...
+    clock: registers 498.6 ps, banks' own insertion 291.5 ps, bank pin target 395.2 ps
+    clock: registers 698.0 ps after 8 stages
+    clock: hclk multiplexer test input u_test_ctrl.u_hclk_mux.gate_7/A on net6819
+    clock: hclk registers in test 841.1 ps, group 0 registers 730.6 ps
+
+The worst setup path after global route runs from ``lane_req_addr[126]``
+into ``head_bank[19]_reg``, one of the spine's registers on a lane port's
+gated tree. Its input delay counts from the mean register arrival
+(809.9 ps), and the register's clock arrives at 726.6 ps, 83 ps before it:
+the leaf split gave the far part of each parted leaf its own buffer on the
+net ahead, so these registers no longer wait at the end of a long leaf wire.
+The first routed top had the opposite sign at the same place (func port skew
+69.6 ps late on ``tail_bank[4]``). The five worst paths are all from
+``lane_req_addr`` into ``head_bank``; the sixth is -1.3 ps.
+
+Group spacing on the global-routed database (own check, shift, placement
+parasitics) passes: group 0 to 1 2,087.0 ps and spread 214.9 ps at SS,
+2,202.2 ps and 160.0 ps at FF.
+
+The detailed route (``make top-route``, 8 threads) went from 15,742 markers
+after its first pass to 781, 272, 136 and 81, then stood between 62 and 55
+for six passes, each under three minutes, and took the stubborn-tile pass
+after that (up to 30 GB).
+
+The bank's ECO
+--------------
+
+The stage's second run (flow at 85b86d4, 7 threads) is the first that
+routed to the end. Its repair, on the routed parasitics for the nets that
+it kept and on placement estimates for those that it changed::
+
+    worst slack max -92.5
+    worst slack min -29.7
+    eco: 1 clock nets split: clknet_leaf_2_r4_lookup_clk (202.3 ps, 10 sinks)
+    [INFO RSZ-0034] Found 184 slew violations.
+    [INFO RSZ-0038] Inserted 151 buffers in 181 nets.
+    [INFO RSZ-0094] Found 311 endpoints with setup violations.
+    [INFO RSZ-0040] Inserted 38 buffers.
+    [INFO RSZ-0051] Resized 73 instances: 29 up, 0 up match, 0 down, 44 VT
+    [INFO RSZ-0046] Found 233 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 194 hold buffers.
+    worst slack max 10.1
+    worst slack min 15.0
+
+The fresh global route left 24 gcells one track over (6 on M3, 18 on M5).
+The detailed route took them and came to 0 markers in seven passes
+(10,867, 1,819, 1,375, 44, 7, 7, 0), 2 h 14 min on 7 threads, against
+2 h 37 min on 8 threads for the routed stage, with 0 antenna violations.
+The stage then stopped at the placement check after fill (DPL-0033: 1,244
+overlaps, 16 cells outside their regions), before its database was
+written, so the routed result is lost. The 16 are unchanged repeaters
+(``wire3494``, ``_18418_`` and others) beside the register files' fences:
+the stage joined repair cells to the fences before it locked the unchanged
+cells, so these joined fences whose regions they stand outside, and,
+locked, stayed there. On the database saved after the stage's global route,
+taking the 16 out of their groups passed the placement check before and
+after fill (48,273 fillers). The stage now locks first and joins after,
+checks placement before routing, and writes its routed database before
+fill (f9385f3). A third run with that fix was started and stopped during
+the top's detailed route, whose stubborn-tile pass needed the memory.
+
+Sign-off
+--------
+
+No sign-off run of either level was made on a database of this pass: the
+top's detailed route had not ended when the pass closed, and the bank's ECO
+database was lost as above. The one run of the command in this pass is the
+early run on the synthesised top with the func SDC's conditional false
+path (``signoff run signoff/mesquite_sgf.toml --early
+build/mesquite_sgf/1_synth.v``)::
+
+    PASS  exceptions   3 of 3 items passed, 163 s
+    PASS  constrained  26 of 26 items passed, 163 s
+    PASS  sdc          34 of 34 items passed, 165 s
+    figures: timed_endpoints=11655 exceptions=13 excepted_endpoints=36 max_delays_ns=3.25
+
+A first form of the condition (``get_nets -of_objects`` on the ports) stopped
+that run's timing sessions with "unsupported object type Port"; the form
+above names the nets. The unconditional false path was not put through the
+early run: on the unstitched netlist it would match no path, which the
+exceptions check fails (constraints page, checks run). The figures of the last full runs of both
+levels stay those of the record "Extracted views and the top's route".
+
+Own checks
+----------
+
+On the second top's global-routed database (``build/mesquite_sgf/5_grt.odb``
+of this pass):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-chains``
+     - pass: 104 chains, the top's own flops 215 to 216 a chain, and every
+       ``scan_in`` port reaches scan-data inputs only
+   * - ``check-hold``
+     - pass: 3,976 hold buffers, 7.96% of cell area
+   * - ``check-slvt``
+     - pass: 2.43%
+   * - ``check-spacing-db`` (SS, FF)
+     - pass: SS group 0 to 1 2,087.0 ps, spread 214.9 ps; FF 2,202.2 ps and
+       160.0 ps
+   * - clock-pin slew at TT, placement estimate (a probe, not a check of
+       the project)
+     - 0 of 1,726 register clock pins over 60 ps, worst 47.6 ps; banks'
+       clock pins 17.0 to 18.4 ps (clock-tree database)
+
+The chain check's new rule was seen failing on its fixture and passing on
+the routed bank's final database, the first routed top's final database
+and this top's global-routed one.
+
+Not run in this pass
+--------------------
+
+- The second top's detailed route, final stage and GDS: the route was still
+  in its stubborn-tile passes (22 markers) when the pass closed. Its DRC
+  against the V6 rule is therefore not known; the fix is read from the via
+  arrays of its floorplan database only.
+- Sign-off of either level on a database of this pass, and the flat timing,
+  gate-level and IR checks on them.
+- The bank's ECO stage to a saved database (the third run was stopped), and
+  the views of an ECO'd bank.
+- ``make signoff`` end to end from a clean checkout.

@@ -16,9 +16,10 @@ The design is not signed off. Both levels are routed to GDS and have been
 through every group of the sign-off command in all three modes. The bank
 comes out OPEN (23 checks pass; timing, slew, clock slew and func IR drop
 are open in `signoff/pending`) and the top FAIL (see Status and the run
-record "Extracted views and the top's route"). The ECO stage repairs the
-bank's timing but its detailed route does not converge yet, so the final
-databases are the routed ones. The RTL is frozen (specification, RTL
+record "Extracted views and the top's route"). A second top with the fixes
+that those runs called for, and the bank's ECO stage, which now routes to
+0 markers, have no final database yet (run record "Second top route and the
+bank's ECO"), so the final databases are the routed ones. The RTL is frozen (specification, RTL
 freeze).
 
 ## Targets and results
@@ -32,7 +33,7 @@ freeze).
 | about 173,000 placed cells, 64 SRAM macros | 181,687 placed (8 x 20,506 + 17,639), 64 macros; 218,275 routed (8 x 24,454 + 22,643) | Routed pass of both levels; Extracted views and the top's route |
 | SLVT at most 35% of cells | bank 1.76%, top 1.95% (final databases) | own check `check-slvt` |
 | hold buffers under 10% of cell area | bank 2.91%, top 8.14% (final databases) | own check `check-hold` |
-| shift groups at least 2 ns apart, trees within 0.3 ns | routed top missed: group 0 to 1 1,053.2 ps, spread 1,230.3 ps at SS, because its tree put 37 delay buffers ahead of the `hclk` multiplexer's test input. With the clock stage's fix (dc0e00c), on a trial top's global-routed database: 2,177.5 ps and 150.5 ps at SS, 2,268.0 ps and 128.9 ps at FF (pass); no top with it routed in detail yet | own check `check-spacing` (Extracted views and the top's route) |
+| shift groups at least 2 ns apart, trees within 0.3 ns | routed top missed: group 0 to 1 1,053.2 ps, spread 1,230.3 ps at SS, because its tree put 37 delay buffers ahead of the `hclk` multiplexer's test input. With the clock stage's fix (dc0e00c), on a trial top's global-routed database: 2,177.5 ps and 150.5 ps at SS, 2,268.0 ps and 128.9 ps at FF (pass); on the second top's global-routed database: 2,087.0 ps and 214.9 ps at SS, 2,202.2 ps and 160.0 ps at FF (pass); no top with it routed in detail yet | own check `check-spacing` (Extracted views and the top's route) |
 | static IR drop at most 3% per rail, both modes | func: top 1.68% VDD and 1.50% VSS against 1.8% (pass); bank 1.41% VDD and 1.77% VSS against 0.6% (open). Shift: bank 0.206% VDD and 0.250% VSS against 0.6% (pass); top 1.398% VDD and 1.214% VSS against 1.8% (pass) | `signoff run` on each level; `make check-ir-shift-bank check-ir-shift-top` |
 | scan chains within a bank at most 400 flops, balanced within 10% | 12 chains of 352 or 353 flops per bank (final database) | own check `check-chains` |
 | scan shift and MBIST pass on the final netlist | scan shift and capture with no unknown flop and the four-state reset pass on both final netlists (bank 8 patterns; top with all eight banks, 104 chains, 2 patterns, 835 s); the sign-off command's gate-level runs, MBIST among them, pass 24 of 24 on the bank's and the top's synthesised and final netlists after the assertion change (`--only gatesim`) | `make gatesim-scan-top gatesim-reset-top`; `signoff run ... --only gatesim` |
@@ -61,20 +62,23 @@ has not been run end to end.
 Open, with the cause of each in the run records and a row each in
 `signoff/pending`:
 
-- The ECO stage repairs the bank's timing on the routed parasitics (setup
-  -92.5 to -2.6 ps, hold -29.7 to +15.0 ps), but its detailed route drew
-  hundreds of thousands of markers in its first pass in three runs and was
-  stopped; the cause is not found. The final databases are the routed ones
-  (`FINAL_SOURCE ?= 5_route`), so the bank's sign-off keeps its timing,
-  slew, clock slew and func IR misses.
-- The routed top was built before the clock stage's `hclk` change: in the
-  test modes its `hclk` registers are clocked 1.2 ns late, which fails group
-  spacing, the top's hold in capture and shift (-1,229.7 ps) and its port
-  skew there. The change passes group spacing on a trial top through
-  global route; no top with it has been routed in detail.
-- The top misses func setup by 125.4 ps on a scan input at its 200 ps func
-  budget across the die, clock slew (105 ps at TT against 60) and V6
-  spacing in its core grid's via stacks (37,734 markers).
+- The ECO stage now routes every wire again after repair. In its second
+  run on the bank, repair reached +10.1 ps setup and +15.0 ps hold and the
+  detailed route came to 0 markers in 2 h 14 min, but the stage stopped at
+  the placement check after fill (16 fence members outside their regions)
+  before it wrote its database. The fix (f9385f3) has not been run to the
+  end, so the bank's sign-off keeps its timing, slew and clock slew misses.
+- The routed top was built before the clock stage's `hclk` change, the
+  core grid's V6 pitch, the func false path from `scan_in` and the clock
+  slew fixes. A second top with all of them passes group spacing, hold
+  buffers, SLVT and the chain check at global route (func WNS -54.2 ps at
+  SS there, from `lane_req_addr` into spine registers clocked 83 ps before
+  the mean), but its detailed route had not ended (22 markers in its
+  stubborn-tile passes); it has no final database and no sign-off run.
+- Until then the routed top's misses stand: group spacing, test-mode hold
+  (-1,229.7 ps) and port skew from the late `hclk` registers, func setup on
+  a scan input (-125.4 ps), clock slew (105 ps at TT against 60) and V6
+  spacing (37,734 markers).
 - Func IR drop misses in the bank (1.77% against 0.6%); the top passes
   (1.68% against 1.8%).
 - Flat timing across both levels fails where the levels' own sign-off does:
