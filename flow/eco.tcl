@@ -109,7 +109,7 @@ proc eco_round {stage fence_margin hold_margin setup_margin clock_slew_ps} {
   check_placement
   destroy_all_wires
   route_settings
-  # a handful of gcells beside the register files overflowed by one track in the first run,
+  # a handful of gcells beside the register files overflowed by one track in an earlier run,
   # which stopped the stage (GRT-0116); the detailed route takes such a remainder
   global_route -congestion_iterations 100 -allow_congestion -verbose \
     -congestion_report_file $reports/${stage}_congestion.rpt

@@ -258,7 +258,7 @@ figure.
      - not run
      - 3,642.8
      - Second top route and the bank's ECO
-   * - ECO stage, second run
+   * - ECO stage, third run
      - ``sgf_bank``
      - detailed route (0 markers), then stopped at the placement check; no database
      - +10.1 (repair, estimated for changed nets)

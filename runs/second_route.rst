@@ -3,7 +3,8 @@ Second top route and the bank's ECO
 
 This pass routed the top again with the clock stage's ``hclk`` change and
 four further fixes drawn from the first routed top's sign-off run, and took
-the bank through its ECO stage to a routed database for the first time.
+the bank's ECO stage through its detailed route to 0 markers for the first
+time (its database was then lost at the placement check, below).
 
 Runs of this pass, in order:
 
@@ -11,12 +12,14 @@ Runs of this pass, in order:
   (the second and third stopped with EST-0104, below), with the flow at
   b901b01 on the bank's views of the record "Extracted views and the top's
   route" (``make top-grt``, 8 threads), then its detailed route
-  (``make top-route``, 8 threads) and final stage;
-- the bank's ECO stage on the bank's routed database, twice (the first
-  stopped in global route with GRT-0116), with the flow at 85b86d4
-  (``make bank-eco``, 7 threads), then its final stage, views and chain
-  description (``FINAL_SOURCE=5_eco``);
-- the sign-off command on both levels, and the project's own checks.
+  (``make top-route``, 8 threads), final stage and GDS;
+- the bank's ECO stage on the bank's routed database, three times (the
+  first stopped with EST-0104 after the clock split, the second in global
+  route with GRT-0116), the third with the flow at 85b86d4
+  (``make bank-eco``, 7 threads), and a fourth with the fix of f9385f3,
+  stopped in its repair;
+- the sign-off command's timing and decks groups on the second top, and the
+  project's own checks.
 
 Changes
 -------
@@ -74,10 +77,11 @@ ECO stage
    repair and routes the whole block again on a fresh global route, repairs
    slew and load on the routed parasitics as well as setup (10 ps margin)
    and hold (15 ps), and parts clock leaves as above (at the median). Its
-   first run stopped in global route with GRT-0116 on about 20 gcells
-   beside the register files, each one track over; the global route now
-   takes 100 congestion passes and leaves such a remainder to the detailed
-   route.
+   first run stopped with EST-0104 in slew repair after the clock split;
+   the extraction is now read again after the split. Its second run stopped
+   in global route with GRT-0116 on about 20 gcells beside the register
+   files, each one track over; the global route now takes 100 congestion
+   passes and leaves such a remainder to the detailed route.
 
 The top
 -------
@@ -135,14 +139,18 @@ parasitics) passes: group 0 to 1 2,087.0 ps and spread 214.9 ps at SS,
 2,202.2 ps and 160.0 ps at FF.
 
 The detailed route (``make top-route``, 8 threads) went from 15,742 markers
-after its first pass to 781, 272, 136 and 81, then stood between 62 and 55
-for six passes, each under three minutes, and took the stubborn-tile pass
-after that (up to 30 GB).
+after its first pass to 781, 272, 136 and 81, stood between 62 and 55 for
+six passes, and then took stubborn-tile and guide passes down to 22, 10, 9,
+3, 2 and 0 markers at the 32nd pass: 11,099 s (3 h 5 min), peak 29.8 GB,
+0 antenna violations, 152,553 fillers. The final database took 18 s and the
+GDS 23 s, merged with the bank's GDS of the routed pass;
+``runs/mesquite_sgf_second_gds.png`` shows it on M3 to M7
+(``scripts/gds_picture.py`` with ``layers=30/0,40/0,50/0,60/0,70/0``).
 
 The bank's ECO
 --------------
 
-The stage's second run (flow at 85b86d4, 7 threads) is the first that
+The stage's third run (flow at 85b86d4, 7 threads) is the first that
 routed to the end. Its repair, on the routed parasitics for the nets that
 it kept and on placement estimates for those that it changed::
 
@@ -173,36 +181,62 @@ locked, stayed there. On the database saved after the stage's global route,
 taking the 16 out of their groups passed the placement check before and
 after fill (48,273 fillers). The stage now locks first and joins after,
 checks placement before routing, and writes its routed database before
-fill (f9385f3). A third run with that fix was started and stopped during
+fill (f9385f3). A fourth run with that fix was started and stopped during
 the top's detailed route, whose stubborn-tile pass needed the memory.
 
 Sign-off
 --------
 
-No sign-off run of either level was made on a database of this pass: the
-top's detailed route had not ended when the pass closed, and the bank's ECO
-database was lost as above. The one run of the command in this pass is the
-early run on the synthesised top with the func SDC's conditional false
-path (``signoff run signoff/mesquite_sgf.toml --early
-build/mesquite_sgf/1_synth.v``)::
+The second top's final database went through the command's timing group
+(``signoff run signoff/mesquite_sgf.toml --only timing -j 6``, func SDC
+with the false path from ``scan_in`` for setup and hold, as the top was
+built) and, in a run of its own, its decks group (``--only decks``). The
+timing run, against the first routed top:
 
-    PASS  exceptions   3 of 3 items passed, 163 s
-    PASS  constrained  26 of 26 items passed, 163 s
-    PASS  sdc          34 of 34 items passed, 165 s
-    figures: timed_endpoints=11655 exceptions=13 excepted_endpoints=36 max_delays_ns=3.25
+.. list-table::
+   :header-rows: 1
 
-A first form of the condition (``get_nets -of_objects`` on the ports) stopped
-that run's timing sessions with "unsupported object type Port"; the form
-above names the nets. The unconditional false path was not put through the
-early run: on the unstitched netlist it would match no path, which the
-exceptions check fails (constraints page, checks run). The figures of the last full runs of both
-levels stay those of the record "Extracted views and the top's route".
+   * - item
+     - first routed top (full run)
+     - second top (``--only timing``)
+   * - func setup, SS
+     - -125.4 ps, ``scan_in[53]`` into ``u_bank4``, 53 endpoints
+     - -43.4 ps, ``lane_req_addr[1]`` to ``tail_bank[3]_reg``, 45 endpoints
+   * - func output setup, SS
+     - -36.9 ps, ``lane_rsp_data[114]``, 10 endpoints
+     - -43.1 ps, ``lane_rsp_data[174]``, 4 endpoints
+   * - func hold
+     - pass
+     - -7.2 ps SS, -10.4 ps TT, -11.7 ps FF, from ``squash_ssn[6]``, 1, 4 and
+       16 endpoints
+   * - capture and shift hold
+     - -1,229.7 ps at SS, scan links into the ``hclk`` registers
+     - -629.8 ps at SS (-509.3 TT, -444.0 FF), from ``scan_in`` into the
+       banks' scan inputs, 83 to 305 endpoints
+   * - slew, SS
+     - 158 pins over 0.32 ns, worst on the ``hclk`` path
+     - 205 pins over, worst ``u_test_ctrl.u_hclk_mux.gate_8/A1`` 0.612 ns
+       (5 at TT, 6 at FF)
 
+The ``hclk`` registers' late clock, the first top's main test-mode miss, is
+gone. The new test-mode hold misses come from the false path of this pass:
+cut for hold as well as setup, it took ``scan_in`` out of the flow's hold
+repair, which reads the func constraints alone, while the same wires carry
+shift data in capture and shift. The func SDC now cuts setup only (the
+constraints page gives the reason); the top has not been rebuilt with it.
+The func setup misses are the input and output budget paths that the leaf
+split moved (above).
+
+The decks run's LVS passed (7 of 7 items, 597 s). Its DRC and the timing
+run's clocks check had not ended when this record was written; the
+second top's DRC against the V6 rule is therefore not known yet.
 Own checks
 ----------
 
 On the second top's global-routed database (``build/mesquite_sgf/5_grt.odb``
-of this pass):
+of this pass), and again on its final database with the same results
+(detailed routing moves no cell, so group spacing on placement parasitics
+reads the same figures):
 
 .. list-table::
    :header-rows: 1
@@ -231,12 +265,10 @@ and this top's global-routed one.
 Not run in this pass
 --------------------
 
-- The second top's detailed route, final stage and GDS: the route was still
-  in its stubborn-tile passes (22 markers) when the pass closed. Its DRC
-  against the V6 rule is therefore not known; the fix is read from the via
-  arrays of its floorplan database only.
-- Sign-off of either level on a database of this pass, and the flat timing,
-  gate-level and IR checks on them.
+- A full sign-off run of the second top (only its timing and decks groups
+  ran), and the flat timing, gate-level and IR checks on it.
+- The second top with the func SDC's setup-only false path, which the
+  test-mode hold misses above call for.
 - The bank's ECO stage to a saved database (the third run was stopped), and
   the views of an ECO'd bank.
 - ``make signoff`` end to end from a clean checkout.

@@ -34,9 +34,12 @@ set_input_delay {*}$core -min 0 [get_ports scan_in]
 # routed top they missed setup by 125.4 ps across the die). The scan chain check shows that each
 # scan_in port reaches scan-data inputs only: flops' SI pins, lockup latches and the banks' scan inputs.
 # Before the chains are stitched the ports drive nothing, and an exception must match a path,
-# so it stands only once they have loads.
+# so it stands only once they have loads. It leaves the hold check: the flow repairs hold
+# through these constraints alone, and the same wires carry shift data in capture and shift,
+# where a top routed with the hold check cut too missed hold by up to 630 ps into the banks.
 if {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]]} {
-  set_false_path -from [get_ports scan_in]
+  # setup only: scan_en low deselects every scan-data input in mission mode
+  set_false_path -setup -from [get_ports scan_in]
 }
 set_output_delay {*}$core -max 200 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]

@@ -62,7 +62,7 @@ has not been run end to end.
 Open, with the cause of each in the run records and a row each in
 `signoff/pending`:
 
-- The ECO stage now routes every wire again after repair. In its second
+- The ECO stage now routes every wire again after repair. In its third
   run on the bank, repair reached +10.1 ps setup and +15.0 ps hold and the
   detailed route came to 0 markers in 2 h 14 min, but the stage stopped at
   the placement check after fill (16 fence members outside their regions)
