@@ -73,12 +73,18 @@ Open, with the cause of each in the run records and a row each in
   slew fixes. A second top with all of them passes group spacing, hold
   buffers, SLVT and the chain check at global route (func WNS -54.2 ps at
   SS there, from `lane_req_addr` into spine registers clocked 83 ps before
-  the mean), but its detailed route had not ended (22 markers in its
-  stubborn-tile passes); it has no final database and no sign-off run.
-- Until then the routed top's misses stand: group spacing, test-mode hold
-  (-1,229.7 ps) and port skew from the late `hclk` registers, func setup on
-  a scan input (-125.4 ps), clock slew (105 ps at TT against 60) and V6
-  spacing (37,734 markers).
+  the mean). It routed to 0 markers and streamed GDS. The sign-off
+  command's timing group on it reads func setup -43.4 ps and output setup
+  -43.1 ps on lane budget paths, func hold -11.7 ps at FF, and hold in
+  capture and shift -629.8 ps from `scan_in` into the banks, because its
+  false path also cut hold and so kept those paths out of the flow's hold
+  repair (the SDC now cuts setup only; the top is not rebuilt with it).
+  Its LVS passes; its DRC and clocks checks had not ended, and it has had
+  no full sign-off run.
+- The first routed top's full run stands as the top's last: group spacing,
+  test-mode hold (-1,229.7 ps) and port skew from the late `hclk`
+  registers, func setup on a scan input (-125.4 ps), clock slew (105 ps at
+  TT against 60) and V6 spacing (37,734 markers).
 - Func IR drop misses in the bank (1.77% against 0.6%); the top passes
   (1.68% against 1.8%).
 - Flat timing across both levels fails where the levels' own sign-off does:
