@@ -268,3 +268,13 @@ figure.
      - 0
      - not reported
      - Second top route and the bank's ECO
+   * - second top, final, sign-off timing group
+     - ``mesquite_sgf``
+     - final, extracted
+     - -43.4
+     - not reported
+     - -11.7 (FF func), -629.8 (SS capture and shift)
+     - -
+     - 0 (router); deck not finished
+     - 3,642.8
+     - Second top route and the bank's ECO

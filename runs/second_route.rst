@@ -227,9 +227,31 @@ constraints page gives the reason); the top has not been rebuilt with it.
 The func setup misses are the input and output budget paths that the leaf
 split moved (above).
 
-The decks run's LVS passed (7 of 7 items, 597 s). Its DRC and the timing
-run's clocks check had not ended when this record was written; the
-second top's DRC against the V6 rule is therefore not known yet.
+The timing run ended ``SIGNOFF PARTIAL mesquite_sgf (not signed off): 5
+passed; open: slack, clocks, electrical`` (sdc 34 of 34, constrained 26 of
+26 and exceptions 3 of 3 among the passes, with the false path as built).
+Its clocks check passed 15 of 18 items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first routed top (full run)
+     - second top (``--only timing``)
+   * - clock-pin slew at TT (limit 60 ps)
+     - 105.4 ps, 113 of 1,726 pins over
+     - 52.2 ps (``head_bank[27]_reg``), 0 over
+   * - port skew in capture and shift, SS (limit 500 ps)
+     - 1,142.4 ps on 17 ``hclk`` registers
+     - 80.1 ps (pass)
+   * - port skew in func, SS (limit 62.5 ps)
+     - 69.6 ps, 2 of 1,531 registers (``tail_bank[4]``)
+     - 80.5 ps, 2 of 1,530 (``u_lane_port3.rsp_valid_reg``; 72.1 ps at TT,
+       65.5 ps at FF)
+
+The decks run's LVS passed (7 of 7 items, 597 s). Its DRC had not ended
+when this record was written, so the second top's DRC against the V6 rule
+is not known yet.
 Own checks
 ----------
 

@@ -79,8 +79,9 @@ Open, with the cause of each in the run records and a row each in
   capture and shift -629.8 ps from `scan_in` into the banks, because its
   false path also cut hold and so kept those paths out of the flow's hold
   repair (the SDC now cuts setup only; the top is not rebuilt with it).
-  Its LVS passes; its DRC and clocks checks had not ended, and it has had
-  no full sign-off run.
+  Its clock slew (52.2 ps at TT against 60, none over), test-mode port
+  skew and LVS pass; func port skew misses (80.5 ps against 62.5 on two
+  registers); its DRC had not ended, and it has had no full sign-off run.
 - The first routed top's full run stands as the top's last: group spacing,
   test-mode hold (-1,229.7 ps) and port skew from the late `hclk`
   registers, func setup on a scan input (-125.4 ps), clock slew (105 ps at
