@@ -14,6 +14,9 @@ set clock_wire_length 100
 set clock_max_slew 60
 # clock-pin slew at ss above which a leaf is parted (the limit is 60 ps at TT)
 set clock_leaf_slew 55
+# registers on port paths clocked later than this after the registers' mean get a buffer of their own
+set port_register_limit 40
+set port_register_buffer BUFx8_ASAP7_75t_L
 
 # insertion delay of a hardened block's registers behind its clock pin, from its view
 proc view_insertion {view} {
@@ -148,6 +151,199 @@ proc align_hclk {test_pin hclk_pin clock delay_master} {
     }
   }
   puts [format "clock: hclk registers in test %.1f ps after %d stages" $arrival $stage]
+}
+
+# Repeaters on a clock wire from its driver to one load pin, along waypoints (um) between them:
+# enough that no segment is longer than max_um. They are inserted from the load back, each
+# driving the one before it.
+proc repeat_clock_wire {load_pin waypoints max_um buffer_master name} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cut [string last / $load_pin]
+  set iterm [[$block findInst [string range $load_pin 0 [expr {$cut - 1}]]] \
+    findITerm [string range $load_pin [expr {$cut + 1}] end]]
+  set net [$iterm getNet]
+  set start {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set start [lrange [$other getAvgXY] 1 2]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set start [lrange [$bterm getFirstPinLocation] 1 2]
+  }
+  if {![llength $start]} {
+    error "clock: no driver on the net of $load_pin"
+  }
+  set points [list [lmap v $start {expr {double($v) / $dbu}}]]
+  lappend points {*}$waypoints [lmap v [lrange [$iterm getAvgXY] 1 2] {expr {double($v) / $dbu}}]
+  set lengths {}
+  set total 0.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    lappend lengths $length
+    set total [expr {$total + $length}]
+  }
+  set count [expr {int(ceil($total / $max_um)) - 1}]
+  puts [format "clock: %s wire %.1f um, %d repeaters" $load_pin $total [expr {max($count, 0)}]]
+  set load [get_pins $load_pin]
+  for {set k $count} {$k >= 1} {incr k -1} {
+    # the point k/(count+1) of the way, along the segments (x first in each)
+    set reach [expr {$total * $k / ($count + 1)}]
+    foreach length $lengths a [lrange $points 0 end-1] b [lrange $points 1 end] {
+      if {$reach <= $length} {
+        lassign $a x0 y0
+        lassign $b x1 y1
+        set dx [expr {abs($x1 - $x0)}]
+        if {$reach <= $dx} {
+          set at [list [expr {$x0 + ($x1 > $x0 ? $reach : -$reach)}] $y0]
+        } else {
+          set rest [expr {$reach - $dx}]
+          set at [list $x1 [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]]
+        }
+        break
+      }
+      set reach [expr {$reach - $length}]
+    }
+    insert_buffer -buffer_cell $buffer_master -load_pins $load -buffer_name ${name}_$k -location $at
+    estimate_parasitics -placement
+    set driver ""
+    foreach other [[[sta::sta_to_db_pin $load] getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [[$other getInst] getName]
+      }
+    }
+    set load [get_pins $driver/A]
+  }
+  return [expr {max($count, 0)}]
+}
+
+# Registers on the lane, commit and squash port paths, by database name, each with its name in
+# the timer (which leaves out the escapes of the database's bus brackets).
+proc port_registers {} {
+  set ports [get_ports {lane_* commit_* squash_*}]
+  set cells {}
+  foreach path [find_timing_paths -from $ports -group_path_count 100000 -endpoint_path_count 1] {
+    lappend cells [get_cells -of_objects [get_property $path endpoint]]
+  }
+  foreach path [find_timing_paths -to $ports -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      lappend cells [get_cells -of_objects $pin]
+    }
+  }
+  set registers {}
+  foreach cell $cells {
+    dict set registers [[sta::sta_to_db_inst $cell] getName] [get_full_name $cell]
+  }
+  return $registers
+}
+
+proc mean_pin_arrival {pins clock} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin $clock ss] * 1e12}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Sign-off holds the registers on port paths within 5% of the period (62.5 ps) of the mean. On
+# the second routed top two output registers of u_lane_port3 were clocked 70 and 80.5 ps after
+# the mean at ss, at the far end of a leaf behind a wire repeater of the tree. Registers on
+# port paths that arrive more than limit_ps after the mean leave their leaf, a leaf's at a time,
+# for a buffer of their own beside them, fed from the leaf buffer's input net or one further up
+# (buffers only, so the same clock and the same gate): whichever brings their mean arrival
+# nearest the registers' mean, or none if none does better.
+proc pull_late_port_registers {clock limit_ps buffer_master} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set mean [expr {[register_mean_latency $clock ss] * 1e12}]
+  set late {}
+  set timer_names [port_registers]
+  dict for {name timer_name} $timer_names {
+    set iterm [[$block findInst $name] findITerm CLK]
+    if {$iterm eq "NULL" || [catch {set arrival [expr {[pin_arrival $timer_name/CLK $clock ss] * 1e12}]}]} {
+      continue
+    }
+    if {$arrival > $mean + $limit_ps} {
+      dict lappend late [[$iterm getNet] getName] $name
+    }
+  }
+  puts [format "clock: port registers %.1f ps after the mean %.1f ps: %d on %d leaves" $limit_ps $mean \
+    [llength [concat {*}[dict values $late]]] [dict size $late]]
+  set index 0
+  dict for {net_name names} $late {
+    set net [$block findNet $net_name]
+    set pins [lmap name $names {expr {"[dict get $timer_names $name]/CLK"}}]
+    set before [mean_pin_arrival $pins $clock]
+    # taps: input nets of the buffers above the leaf, up to a gate or the clock port
+    set taps {}
+    set node $net
+    while {[llength $taps] < 3} {
+      set driver NULL
+      foreach iterm [$node getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set node [[$driver findITerm A] getNet]
+      lappend taps $node
+    }
+    if {![llength $taps]} {
+      continue
+    }
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] port_clock_pull_$index]
+    set copy_net [odb::dbNet_create $block port_clock_pull_${index}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach name $names {
+      set iterm [[$block findInst $name] findITerm CLK]
+      $iterm disconnect
+      $iterm connect $copy_net
+      lassign [[$block findInst $name] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]
+    $copy setPlacementStatus PLACED
+    set best_tap ""
+    set best_error [expr {abs($before - $mean)}]
+    foreach tap $taps {
+      [$copy findITerm A] connect $tap
+      estimate_parasitics -placement
+      set after [mean_pin_arrival $pins $clock]
+      if {abs($after - $mean) < $best_error} {
+        set best_error [expr {abs($after - $mean)}]
+        set best_tap $tap
+        set best_after $after
+      }
+      [$copy findITerm A] disconnect
+    }
+    if {$best_tap eq ""} {
+      foreach name $names {
+        set iterm [[$block findInst $name] findITerm CLK]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbInst_destroy $copy
+      odb::dbNet_destroy $copy_net
+      puts [format "clock: %d port registers on %s left at %+.1f ps" [llength $names] $net_name [expr {$before - $mean}]]
+    } else {
+      [$copy findITerm A] connect $best_tap
+      puts [format "clock: %d port registers on %s from %+.1f to %+.1f ps, fed from %s" [llength $names] \
+        $net_name [expr {$before - $mean}] [expr {$best_after - $mean}] [$best_tap getName]]
+      incr index
+    }
+  }
+  estimate_parasitics -placement
+  return $index
 }
 
 proc get_buffer_masters {} {
@@ -323,8 +519,36 @@ while {[llength $nets] && ![llength $hclk_pin]} {
 if {[llength $hclk_pin] != 1} {
   error "clock: [llength $hclk_pin] hclk multiplexer pins on the hclk port's net, not one"
 }
+# The hclk multiplexer stands beside the clk entry at the south edge, the hclk port and
+# registers at the east end of the spine. On the second routed top its hclk input read 612 ps of
+# slew at ss and the hclk tree's root 363 ps at TT, each at the end of one wire across the banks;
+# the clock nets are not repaired as data. Both wires get repeaters along the east strip, the
+# spine and the column channel at the entry, no more than the clock wire length apart.
+set dbu_um [expr {double($dbu)}]
+set channel_x [expr {([[[$block findInst u_bank5] getBBox] xMax] + [[[$block findInst u_bank6] getBBox] xMin]) / 2.0 / $dbu_um}]
+set spine_y [expr {([[[$block findInst u_bank5] getBBox] yMax] + [[[$block findInst u_bank1] getBBox] yMin]) / 2.0 / $dbu_um}]
+set east_x [expr {([[[$block findInst u_bank7] getBBox] xMax] + [[$block getDieArea] xMax]) / 2.0 / $dbu_um}]
+# parasitics of the edits above, before the next buffer insertion (EST-0104 without)
+estimate_parasitics -placement
+repeat_clock_wire [lindex $hclk_pin 0] [list [list $east_x $spine_y] [list $channel_x $spine_y]] \
+  $clock_wire_length $clock_root_buffer hclk_mux_input
+set hclk_root_loads {}
+foreach iterm [[output_net [mux_root $block u_test_ctrl.u_hclk_mux $mux_output_gate]] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend hclk_root_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+}
+foreach load $hclk_root_loads {
+  repeat_clock_wire $load [list [list $channel_x $spine_y]] $clock_wire_length $clock_root_buffer hclk_tree_root
+}
+
 estimate_parasitics -placement
 align_hclk $hclk_test_pin_name [lindex $hclk_pin 0] clk $delay_buffer
+join_fences 0.0
+detailed_placement
+
+estimate_parasitics -placement
+pull_late_port_registers clk $port_register_limit $port_register_buffer
 join_fences 0.0
 detailed_placement
 

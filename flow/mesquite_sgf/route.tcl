@@ -17,6 +17,8 @@ proc legalise_repairs {stage} {
 set clock_min_layer M4
 set layer_adjustment 0.25
 set hold_margin 15
+set setup_margin 10
+set slew_margin 20
 
 load_backend_stage 4_cts
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
@@ -25,17 +27,30 @@ set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
 # global route, then repair on its parasitics
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_grt_congestion.rpt
 estimate_parasitics -global_routing
-repair_electrical -max_wire_length $max_wire_length
-repair_timing -setup -repair_tns 100
+# Margins against the detailed route: on the second top, repaired here without them, 205 pins
+# read up to 446 ps of slew at ss against 320 once extracted (one-input gates on long wires),
+# and setup lost 10 ps more than at global route on the output paths.
+repair_electrical -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 # timing repair can strip the repeaters of long nets, so slew is repaired once more
-repair_electrical -max_wire_length $max_wire_length
+repair_electrical -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $slew_margin
 
 # the repaired cells are legalised and their nets routed again
 global_route -start_incremental
 join_fences 0.0
 legalise_repairs 5_grt
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_incremental.rpt
+estimate_parasitics -global_routing
+
+# A second hold pass on the legalised cells' routes: on the second top the first pass ended at
+# +5.8 ps of its 15 ps margin, legalisation took that to -1.3 ps at ff, and sign-off read -11.7
+# ps at ff on input paths from squash_ssn.
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+join_fences 0.0
+legalise_repairs 5_grt_hold
+global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_hold.rpt
 estimate_parasitics -global_routing
 
 report_backend_stage 5_grt "global route estimate"
