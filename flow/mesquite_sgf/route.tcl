@@ -27,6 +27,9 @@ set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
 # global route, then repair on its parasitics
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_grt_congestion.rpt
 estimate_parasitics -global_routing
+# the port budgets' reference registers are picked at the mean arrival with these parasitics
+read_constraints
+estimate_parasitics -global_routing
 # Margins against the detailed route: on the second top, repaired here without them, 205 pins
 # read up to 446 ps of slew at ss against 320 once extracted (one-input gates on long wires),
 # and setup lost 10 ps more than at global route on the output paths.
