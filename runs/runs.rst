@@ -278,3 +278,43 @@ figure.
      - 0 (router); deck not finished
      - 3,642.8
      - Second top route and the bank's ECO
+   * - third top, global route
+     - ``mesquite_sgf``
+     - global route
+     - -74.0
+     - -1,624.4
+     - -11.7 SS, -17.6 FF
+     - none
+     - not run
+     - 3,687.5
+     - Third top and the bank's ECO to the end
+   * - third top, final, full sign-off
+     - ``mesquite_sgf``
+     - final, extracted
+     - -52.5
+     - not reported
+     - -6.2 (FF func), -610.3 (SS capture and shift)
+     - -
+     - pass (deck)
+     - 3,687.5
+     - Third top and the bank's ECO to the end
+   * - timing-driven placement trial
+     - ``mesquite_sgf``
+     - global route
+     - -53.2
+     - not reported
+     - +17.5 SS, +14.6 FF
+     - none
+     - not run
+     - 3,271.1
+     - Third top and the bank's ECO to the end
+   * - ECO stage, fourth run
+     - ``sgf_bank``
+     - ECO, extracted
+     - -126.4
+     - -15,546.1
+     - +28.8 SS, -3.4 FF
+     - -
+     - 0 (router)
+     - 4,027.9
+     - Third top and the bank's ECO to the end

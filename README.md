@@ -62,35 +62,25 @@ has not been run end to end.
 Open, with the cause of each in the run records and a row each in
 `signoff/pending`:
 
-- The ECO stage now routes every wire again after repair. In its third
-  run on the bank, repair reached +10.1 ps setup and +15.0 ps hold and the
-  detailed route came to 0 markers in 2 h 14 min, but the stage stopped at
-  the placement check after fill (16 fence members outside their regions)
-  before it wrote its database. The fix (f9385f3) has not been run to the
-  end, so the bank's sign-off keeps its timing, slew and clock slew misses.
-- The routed top was built before the clock stage's `hclk` change, the
-  core grid's V6 pitch, the func false path from `scan_in` and the clock
-  slew fixes. A second top with all of them passes group spacing, hold
-  buffers, SLVT and the chain check at global route (func WNS -54.2 ps at
-  SS there, from `lane_req_addr` into spine registers clocked 83 ps before
-  the mean). It routed to 0 markers and streamed GDS. The sign-off
-  command's timing group on it reads func setup -43.4 ps and output setup
-  -43.1 ps on lane budget paths, func hold -11.7 ps at FF, and hold in
-  capture and shift -629.8 ps from `scan_in` into the banks, because its
-  false path also cut hold and so kept those paths out of the flow's hold
-  repair (the SDC now cuts setup only; the top is not rebuilt with it).
-  Its clock slew (52.2 ps at TT against 60, none over), test-mode port
-  skew and LVS pass; func port skew misses (80.5 ps against 62.5 on two
-  registers); its DRC had not ended, and it has had no full sign-off run.
-- The first routed top's full run stands as the top's last: group spacing,
-  test-mode hold (-1,229.7 ps) and port skew from the late `hclk`
-  registers, func setup on a scan input (-125.4 ps), clock slew (105 ps at
-  TT against 60) and V6 spacing (37,734 markers).
-- Func IR drop misses in the bank (1.77% against 0.6%); the top passes
-  (1.68% against 1.8%).
-- Flat timing across both levels fails where the levels' own sign-off does:
-  the scan input in func (-198.6 ps flat), the bank's scan-link hold at FF
-  (-29.7 ps) and the `hclk` hold in the test modes (-1,229.7 ps).
+- The third top (run record "Third top and the bank's ECO to the end",
+  flow 0fd74fe) had a full sign-off run: FAIL, 22 groups pass, among them
+  DRC (the core grid's V6 fix holds), clocks, LVS, routing, sdc and
+  gatesim. Open: func setup -52.5 ps at SS on the lane budget paths into
+  the lane ports' head and tail registers (33 endpoints), output setup
+  -6.3 ps (1), func hold -6.2 ps at FF on one scan link, hold in capture
+  and shift -610.3 ps from `scan_in` into the banks (the flow repairs hold
+  in func only), 32 slew pins at SS, 96 unlisted crossings from `scan_in`,
+  func IR 7.06% against 1.8% (not yet read), and levels.
+- Flat timing and its spacing form stopped without a verdict on the third
+  top ("16 bank instances, not 8"); the database spacing check, chains,
+  hold buffers, SLVT, shift IR and the scan simulation pass on it.
+- The bank's ECO stage now routes to the end, but its extracted setup
+  (-126.4 ps) is worse than the routed stage's (-92.5 ps); the bank keeps
+  its routed pass, with slack, electrical, clocks and func IR (1.77%
+  against 0.6%) open.
+- A timing-driven placement trial (71e6d78) reached -53.2 ps and met hold
+  at global route with 11% less cell area; it has not been routed.
+- `make signoff` has not been run end to end.
 
 ## Tools
 
