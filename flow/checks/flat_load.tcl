@@ -60,7 +60,9 @@ read_verilog $top_netlist
 read_verilog $bank_netlist
 link_design mesquite_sgf
 
-set banks [get_cells u_bank*]
+# The bank instances are the cells of the bank's module: the clock stage's buffer beside each
+# bank's clock pin is named after its bank (u_bank0_clock), so a name pattern counts 16.
+set banks [get_cells -filter "ref_name == sgf_bank" *]
 if {[llength $banks] != 8} {
   puts "FAIL $check_name: [llength $banks] bank instances, not 8"
   exit 1

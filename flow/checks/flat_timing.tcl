@@ -19,9 +19,10 @@ proc worst {pins side} {
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set bank_names [lmap bank $banks {get_full_name $bank}]
 set bank_pins {}
 foreach pin [all_registers -data_pins] {
-  if {[string match u_bank* [get_full_name $pin]]} {
+  if {[lindex [split [get_full_name $pin] /] 0] in $bank_names} {
     lappend bank_pins $pin
   }
 }

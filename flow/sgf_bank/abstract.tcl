@@ -3,9 +3,14 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 set corner $::env(FLOW_CORNER)
 set views $out_dir/views
 file mkdir $views
+# The views come from the final database. An earlier stage (FLOW_ABSTRACT_SOURCE=4_cts or 5_grt)
+# gives views from estimated parasitics, so that the top can start while the bank routes; the
+# top is then timed again on the final views.
+set source [expr {[info exists ::env(FLOW_ABSTRACT_SOURCE)] ? $::env(FLOW_ABSTRACT_SOURCE) : "6_final"}]
+set routed [expr {$source in {6_final 5_route 5_eco}}]
 
 if {$corner eq "lef"} {
-  read_db $out_dir/6_final.odb
+  read_db $out_dir/$source.odb
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
   exit
 }
@@ -15,9 +20,14 @@ if {$corner eq "lef"} {
 set ::port_driver ""
 set ::clock_tree_built 1
 read_libraries $corner
-read_db $out_dir/6_final.odb
+read_db $out_dir/$source.odb
 read_sdc $::env(FLOW_SDC)
 set_timing_model
+if {!$routed} {
+  estimate_parasitics -placement
+  write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
+  exit
+}
 
 # Parasitics of the routed bank, taken into the timer through a SPEF file. Handed over by
 # extract_parasitics alone, the timer saw about a third of the wire capacitance (the bank's
