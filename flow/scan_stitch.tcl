@@ -62,7 +62,14 @@ foreach bterm [$block getBTerms] {
 }
 set ports [lsort -integer $ports]
 
-# the chains of hardened blocks pass straight to the next ports, block by block
+# The chains of hardened blocks pass to the next ports, block by block. Each enters its block
+# through a lockup latch on the block's own clock, open while the clock is low: a block's first
+# flops are clocked through its own tree, later than the top's registers against which the scan
+# inputs are timed, and the third top missed hold in capture and shift by up to 610.3 ps from
+# scan_in into the banks. The latch holds the bit through the clock's high phase and passes it
+# half a cycle on, within the same shift cycle. The latches stand beside the block's clock pin,
+# and the clock stage moves their clock pins with the block's onto the buffer there.
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 set blocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst findITerm "scan_in\[0\]"] ne "NULL"} {
@@ -76,7 +83,20 @@ foreach entry [lsort -dictionary -index 0 $blocks] {
     set serial [$inst findITerm "scan_in\[$chain\]"]
     set old [$serial getNet]
     $serial disconnect
-    $serial connect [port_net $block "scan_in\[$port\]"]
+    set name scan_lockup_[$inst getName]_$chain
+    set latch [odb::dbInst_create $block $lockup_master $name]
+    [$latch findITerm D] connect [port_net $block "scan_in\[$port\]"]
+    [$latch findITerm CLK] connect [[$inst findITerm clk] getNet]
+    set latched [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm Q] connect $latched
+    $serial connect $latched
+    # beside the block's clock pin, which keeps its clock wire short
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    if {!$found} {
+      error "scan: no pin shape at [$inst getName]/clk"
+    }
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
     if {$old ne "NULL"} {
       remove_tie $old
     }

@@ -91,6 +91,12 @@ what = "constant_output"
 names = ["ahb_rdata[3]", "ahb_rdata[4]", "ahb_rdata[5]", "ahb_rdata[6]", "ahb_rdata[7]", "ahb_rdata[16]", "ahb_rdata[17]", "ahb_rdata[19]", "ahb_rdata[20]", "ahb_rdata[21]", "ahb_rdata[22]", "ahb_rdata[23]", "ahb_rdata[24]", "ahb_rdata[25]", "ahb_rdata[26]", "ahb_rdata[28]", "ahb_rdata[29]", "ahb_rdata[30]", "ahb_rdata[31]"]
 reason = "bits of the register map that are constant zero in every register"
 
+# Each bank chain enters its bank through a lockup latch on the bank's clock (scan_stitch.tcl)
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the banks' scan inputs, open while the clock is low, so that a scan bit from the port holds through the high phase while the bank's later-clocked first flop takes the previous one"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -113,3 +119,12 @@ scheme = "reset"
 from = ["hresetn"]
 to = ["u_test_ctrl.u_fabric_reset_sync.meta_reg"]
 reason = "the fabric reset is asynchronous at the pin and enters its own two-flop synchroniser"
+
+# In mission mode scan_en is low, so every scan-data input is deselected and the scan inputs,
+# whose setup is cut in func, carry nothing that a register takes. In capture and shift they are
+# timed against the group clocks.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs are idle in mission mode: scan_en low deselects the scan-data input of every flop, and the lockup latches at the banks' scan inputs feed only those inputs"

@@ -403,6 +403,19 @@ foreach mux $clock_muxes net $mux_nets {
   dict set mux_of_net [$net getName] $mux
 }
 set detached [detach_macro_clocks sgf_bank clk]
+# the lockup latches at the banks' scan inputs (scan_stitch.tcl) go with their banks' clock pins
+set lockups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_lockup_(u_bank[0-9]+)_[0-9]+$} [$inst getName] -> bank]} {
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] eq "NULL"} {
+      error "clock: [$inst getName] has no clock"
+    }
+    $iterm disconnect
+    lappend lockups [list $bank $iterm]
+  }
+}
+puts "clock: [llength $lockups] lockup latches detached with the banks"
 
 # One tree after each multiplexer. Level balancing keeps the lane ports' gated subtrees
 # level with the free branches, which spread the top's registers from 382 to 832 ps without it.
@@ -461,6 +474,10 @@ foreach entry $detached {
   }
   insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $name/$pin] -buffer_name ${name}_clock \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+foreach entry $lockups {
+  lassign $entry bank iterm
+  $iterm connect [[[$block findInst $bank] findITerm clk] getNet]
 }
 join_fences 0.0
 detailed_placement
