@@ -12,6 +12,37 @@ set routed [expr {$source in {6_final 5_route 5_eco}}]
 if {$corner eq "lef"} {
   read_db $out_dir/$source.odb
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
+  # The obstructions cover the whole die on every layer they name. Bloated to the occupied
+  # area, they followed the routed wires: the routed bank's reached 0.24 um from the die's edge
+  # where the placed bank's stopped 2.0 um short, so a top routed on the early view could have
+  # wires over the final bank's. Over the whole die, the view is the same from any stage.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  set handle [open $views/$top.lef]
+  set lines [split [read $handle] \n]
+  close $handle
+  set in_obs 0
+  set rewritten 0
+  set out {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^(\s*)RECT } $line -> indent]} {
+      set line "$indent$box"
+      incr rewritten
+    }
+    lappend out $line
+  }
+  if {$rewritten == 0} {
+    error "abstract: no obstruction in $views/$top.lef"
+  }
+  set handle [open $views/$top.lef w]
+  puts -nonewline $handle [join $out \n]
+  close $handle
   exit
 }
 
