@@ -76,8 +76,53 @@ proc destroy_all_wires {} {
   puts "eco: $destroyed routed wires destroyed"
 }
 
+# The place of every placed cell, to find the cells that legalisation moved
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
+}
+
+# The wires of every signal net on a cell that repair added, resized or moved go; the router
+# then routes those nets again and keeps the others.
+proc destroy_touched_wires {masters places} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
+        && [dict get $places $name] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: [dict size $nets] nets touched by repair, $destroyed routed wires destroyed"
+}
+
 # One round: repair on the routed parasitics, legalise, route again, fill. The level's
 # route_settings procedure sets its routing layers and global route capacities.
+# With FLOW_ECO_REROUTE=touched, only the nets on added, resized or moved cells lose their
+# wires, inside an incremental global route, and the router keeps every other wire; on the
+# bank it drew 401,082 markers at 30% of its first pass, as the earlier incremental runs did.
+# With FLOW_ECO_REROUTE=guides, the default, the incremental global route gives the touched
+# nets new guides, every net keeps the guides it has, and every wire is routed again on them:
+# the bank then routed to 0 markers in 53 minutes, and its extracted setup went from -51.6 ps
+# to -44.4 ps and hold from +4.3 ps to +13.2 ps (run record "Rebuild on a new machine").
+# FLOW_ECO_REROUTE=all routes from a fresh global route, which cost the bank 34 ps of setup.
 # Repair reads the extraction of the routed wires through a SPEF file; the nets that it changes
 # are estimated on placement. Every wire is then routed again. Routed over the old wires of the
 # nets that it kept, the detailed route drew 345,507 to 470,530 markers at 30% of its first pass
@@ -89,6 +134,15 @@ proc eco_round {stage fence_margin hold_margin setup_margin clock_slew_ps} {
   read_routed_parasitics $spef
   remove_stage_fillers
   set masters [cell_masters]
+  set places [cell_places]
+  set reroute [expr {[info exists ::env(FLOW_ECO_REROUTE)] ? $::env(FLOW_ECO_REROUTE) : "guides"}]
+  if {$reroute ni {all touched guides}} {
+    error "eco: FLOW_ECO_REROUTE is $reroute, not all, touched or guides"
+  }
+  if {$reroute in {touched guides}} {
+    route_settings
+    global_route -start_incremental
+  }
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   split_slow_clock_leaves $clock_slew_ps median
@@ -107,12 +161,22 @@ proc eco_round {stage fence_margin hold_margin setup_margin clock_slew_ps} {
 
   legalise_changed_cells $stage $masters $fence_margin
   check_placement
-  destroy_all_wires
   route_settings
-  # a handful of gcells beside the register files overflowed by one track in an earlier run,
-  # which stopped the stage (GRT-0116); the detailed route takes such a remainder
-  global_route -congestion_iterations 100 -allow_congestion -verbose \
-    -congestion_report_file $reports/${stage}_congestion.rpt
+  if {$reroute eq "touched"} {
+    destroy_touched_wires $masters $places
+    global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+  } elseif {$reroute eq "guides"} {
+    # the touched nets get new guides and every other net keeps its own; every wire goes
+    destroy_touched_wires $masters $places
+    global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+    destroy_all_wires
+  } else {
+    destroy_all_wires
+    # a handful of gcells beside the register files overflowed by one track in an earlier run,
+    # which stopped the stage (GRT-0116); the detailed route takes such a remainder
+    global_route -congestion_iterations 100 -allow_congestion -verbose \
+      -congestion_report_file $reports/${stage}_congestion.rpt
+  }
   write_db $out_dir/${stage}_grt.odb
   detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
   # the routed wires are kept before fill and the checks after it
