@@ -148,7 +148,9 @@ proc eco_round {stage fence_margin hold_margin setup_margin clock_slew_ps} {
   split_slow_clock_leaves $clock_slew_ps median
 
   # nets that repair changes are estimated on placement, the others keep their extraction
-  # (with the leaves split after the first reading, repair stopped with EST-0104)
+  # (with the leaves split after the first reading, repair stopped with EST-0104). An estimate
+  # from the incremental global route stopped repair (RSZ-0074: the guides loaded with the
+  # database reach 8 of a net's 9 pins).
   estimate_parasitics -placement
   foreach corner $backend_corners {
     read_spef -corner $corner $spef
@@ -181,10 +183,19 @@ proc eco_round {stage fence_margin hold_margin setup_margin clock_slew_ps} {
   detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
   # the routed wires are kept before fill and the checks after it
   write_db $out_dir/${stage}_unfilled.odb
-  check_antennas -report_file $reports/${stage}_antenna.rpt
+  eco_finish $stage
+}
 
+# Antenna check, fill, supplies and the stage's database, which is written before extraction:
+# extract_parasitics drops the router's patches, and the bank's first ECO database saved after
+# it showed 7,466 minimum-area markers on m2 and 7,767 v1 enclosure faults at sign-off. Also
+# the restart point from the unfilled database (FLOW_ECO_RESUME=unfilled in the stage scripts).
+proc eco_finish {stage} {
+  global out_dir reports filler_cells
+  check_antennas -report_file $reports/${stage}_antenna.rpt
   filler_placement $filler_cells
   global_connect
   check_placement
+  save_stage $stage
   read_routed_parasitics $out_dir/$stage.spef
 }

@@ -4,11 +4,20 @@ source $flow_dir/eco.tcl
 
 set hold_margin 15
 set setup_margin 10
+# The nets that repair changes are timed on placement estimates: the first round repaired to
+# +11.1 ps and its extraction read -44.4 ps. The second round repairs with that gap as margin.
+if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) eq "5_eco2"} {
+  set setup_margin 55
+}
 # the clock-pin slew limit at TT is 60 ps; wire sets these slews, nearly equal at ss and TT
 set clock_slew 55
 set clock_min_layer M4
 
-load_backend_stage 5_route
+# the stage and the database it starts from (a second round starts from the first)
+set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "5_eco"}]
+set from [expr {[info exists ::env(FLOW_FROM)] ? $::env(FLOW_FROM) : "5_route"}]
+set resume [expr {[info exists ::env(FLOW_ECO_RESUME)] && $::env(FLOW_ECO_RESUME) eq "unfilled"}]
+load_backend_stage [expr {$resume ? "${stage}_unfilled" : $from}]
 # routing layers and the global route's capacities, as in the global route stage
 proc route_settings {} {
   global min_layer max_layer clock_min_layer
@@ -18,6 +27,11 @@ proc route_settings {} {
   }
 }
 
-eco_round 5_eco [expr {$macro_halo + 0.5}] $hold_margin $setup_margin $clock_slew
-report_backend_stage 5_eco "extracted from the routed wires"
-save_stage 5_eco
+# eco_round saves the stage's database before extraction; FLOW_ECO_RESUME=unfilled takes the
+# routed database of an earlier run and redoes only fill and the rest
+if {$resume} {
+  eco_finish $stage
+} else {
+  eco_round $stage [expr {$macro_halo + 0.5}] $hold_margin $setup_margin $clock_slew
+}
+report_backend_stage $stage "extracted from the routed wires"
