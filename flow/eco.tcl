@@ -116,8 +116,12 @@ proc destroy_touched_wires {masters places} {
 # One round: repair on the routed parasitics, legalise, route again, fill. The level's
 # route_settings procedure sets its routing layers and global route capacities.
 # With FLOW_ECO_REROUTE=touched, only the nets on added, resized or moved cells lose their
-# wires, inside an incremental global route, and the router keeps every other wire; on the
-# bank it drew 401,082 markers at 30% of its first pass, as the earlier incremental runs did.
+# wires, inside an incremental global route, and the router keeps every other wire. Started by
+# extracting the routed database, which drops the router's patches on every kept wire, it drew
+# 401,082 markers at 30% of its first pass on the bank, as the earlier incremental runs did;
+# reading the earlier round's SPEF instead, a third round on the bank (37 nets touched) routed
+# to 0 markers in 40 minutes, but its extraction read -30.7 ps where its repair had estimated
+# +10.8 ps (-30.8 ps before), so it is not part of the flow.
 # With FLOW_ECO_REROUTE=guides, the default, the incremental global route gives the touched
 # nets new guides, every net keeps the guides it has, and every wire is routed again on them:
 # the bank then routed to 0 markers in 53 minutes, and its extracted setup went from -51.6 ps
@@ -130,8 +134,18 @@ proc destroy_touched_wires {masters places} {
 # the old wires gone it routes the design as the routed stage did.
 proc eco_round {stage fence_margin hold_margin setup_margin clock_slew_ps} {
   global out_dir reports filler_cells backend_corners
-  set spef $out_dir/${stage}_before.spef
-  read_routed_parasitics $spef
+  # The database it starts from keeps the router's patches only if it is not extracted again:
+  # an earlier round's extraction, written after its database, is read instead where it exists.
+  global from
+  if {[info exists from] && [file readable $out_dir/$from.spef]} {
+    set spef $out_dir/$from.spef
+    foreach corner $backend_corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    set spef $out_dir/${stage}_before.spef
+    read_routed_parasitics $spef
+  }
   remove_stage_fillers
   set masters [cell_masters]
   set places [cell_places]

@@ -318,3 +318,43 @@ figure.
      - 0 (router)
      - 4,027.9
      - Third top and the bank's ECO to the end
+   * - rebuild, detailed route
+     - ``sgf_bank``
+     - detailed route, extracted by the ECO stage
+     - -51.6
+     - -
+     - +4.3 (both corners)
+     - 0
+     - 0 (router)
+     - 3,954.6
+     - Rebuild on a new machine
+   * - rebuild, ECO first round
+     - ``sgf_bank``
+     - ECO, extracted
+     - -44.4
+     - -1,838.3
+     - +15.1 SS, +9.3 FF
+     - -
+     - 0 (router)
+     - 3,989.5
+     - Rebuild on a new machine
+   * - rebuild, ECO second round, final, full sign-off
+     - ``sgf_bank``
+     - sign-off
+     - -30.8
+     - -1,034
+     - +21.2 SS, +14.5 FF
+     - -
+     - 0
+     - 3,994.2
+     - Rebuild on a new machine
+   * - rebuild, clock tree
+     - ``mesquite_sgf``
+     - clock tree
+     - -100.8
+     - -3,627.3
+     - +24.2 SS, +14.6 FF
+     - not run
+     - not run
+     - 3,214.2
+     - Rebuild on a new machine

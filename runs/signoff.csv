@@ -16,15 +16,15 @@ mesquite_sgf,timed_endpoints,17329
 mesquite_sgf,wire_length_um,720329
 sgf_bank,bench_gather_cycles,16
 sgf_bank,bench_lookup_latency,7
-sgf_bank,cell_area_um2,3971.66
-sgf_bank,core_area_um2,11980.6
-sgf_bank,die_area_um2,12944.9
+sgf_bank,cell_area_um2,3994.25
+sgf_bank,core_area_um2,11986.5
+sgf_bank,die_area_um2,12951.1
 sgf_bank,excepted_endpoints,0
 sgf_bank,exceptions,6
-sgf_bank,hold_slack_ns,-0.029743
+sgf_bank,hold_slack_ns,0.014521
 sgf_bank,period_ns,1.25
-sgf_bank,power_mw,50.8164
-sgf_bank,setup_slack_ns,-0.092481
-sgf_bank,synth_cells,18444
+sgf_bank,power_mw,50.6966
+sgf_bank,setup_slack_ns,-0.030827
+sgf_bank,synth_cells,18680
 sgf_bank,timed_endpoints,28310
-sgf_bank,wire_length_um,291333
+sgf_bank,wire_length_um,271970

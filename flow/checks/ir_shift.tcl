@@ -153,6 +153,8 @@ if {$mode eq "shift"} {
 } else {
   set workload $root/build/signoff/$level/activity/activity.tcl
   if {[file readable $workload]} {
+    # the sign-off's activity file fills an array in its own namespace
+    namespace eval ::so {}
     source $workload
     note "activity: the workload of the sign-off's power run, $workload"
   } else {
