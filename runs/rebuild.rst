@@ -17,9 +17,11 @@ Runs of this pass, in order:
   the bank's views from its routed stage;
 - the bank's ECO stage three times (rerouting only the touched nets,
   stopped; rerouting every wire on the kept guides, to the end; the same
-  database restarted at fill with the database saved before extraction), a
-  second ECO round, the final stage, the views, and the sign-off command
-  (``--record``) on the bank.
+  database restarted at fill with the database saved before extraction),
+  the final stage, views and a full sign-off run; a second ECO round, the
+  final stage, the views and the sign-off command (``--record``) on the
+  bank, which is the bank's record; a third round as a trial, not kept;
+- the project's own checks on the bank's final database.
 
 Changes
 -------
@@ -198,6 +200,12 @@ Stages
      - +15.1 / +9.3
      - extracted
      - 3,170
+   * - bank ECO, second round (final)
+     - 24,650 (3,994.2)
+     - -30.8 (78 endpoints)
+     - +17.7 / +14.5
+     - extracted
+     - 2,918
    * - top placement
      - 17,871 (2,819.8)
      - +31.7
@@ -216,3 +224,66 @@ routed pass of an earlier record, on another machine). At the top's clock
 tree the worst paths are the lane budget paths into ``head_bank`` and
 ``tail_bank`` again: ``lane_req_addr[107]`` counted from a reference
 clocked at 813.6 ps (late) into ``head_bank[23]_reg`` at 661.3 ps (early).
+
+ECO rounds on the bank
+----------------------
+
+Each round repairs on the extracted wires (slew and load with a 10% margin,
+setup, hold), legalises only the cells it added or resized, and routes
+every wire again on the kept guides. The first round repaired to +11.1 ps
+on its estimate (placement parasitics for the nets it changed) and its
+extraction read -44.4 ps; the second, with that 55 ps gap as its setup
+margin, repaired to +20.4 ps and read -30.8 ps (225 nets touched, 0
+markers in 2,918 s). Routing every wire again moves the critical paths, so
+each round's estimate misses its extraction by about 50 ps. A third round,
+as a trial, rerouted only the 37 nets it touched and read the second
+round's SPEF instead of extracting again: it routed to 0 markers (about 40
+minutes, most of it in the router's first passes over every tile) and read
+-30.7 ps against its estimate of +10.8 ps, so it was not kept. An estimate
+from the incremental global route stopped repair with RSZ-0074 (the guides
+loaded with the database reach 8 of a net's 9 pins).
+
+Sign-off of the bank
+--------------------
+
+``signoff run signoff/sgf_bank.toml --record -j 6`` on the final database
+of the second round: FAIL only because the pending rows of clocks and IR
+now cover nothing (both removed); 23 groups pass, among them routing, DRC,
+LVS, grid, placement, structure, equiv, rtl, gatesim, crossings, power,
+bench, coverage and mutants. Open:
+
+- slack: func setup -30.8 ps at SS, ``r3_set[4]`` to
+  ``u_way_state.g_set[23].g_way[3].valid_q``, 78 of 9,346 endpoints
+  (-1.034 ns in all); TT +109.0 ps, FF +157.7 ps. Hold is met in every
+  mode and corner (+21.2 ps SS, +18.2 ps TT, +14.5 ps FF);
+- electrical: 4 pins over the 0.32 ns slew limit at SS (worst
+  ``_23121_/A1`` 0.3427 ns), none at TT or FF.
+
+IR: 0.367% on VDD and 0.442% on VSS against 0.6%, at 50.7 mW of workload
+power (45.1 mW in the register files), fed at the 1,300 and 1,326 points of
+the new sources. Clocks: slew 48.5 ps at TT (at most 60), port skew 20.8 ps.
+The first round's final database had the same groups passing once saved
+before extraction (setup -44.4 ps, 2 slew pins); saved after it, routing,
+DRC and LVS had failed on the dropped patches.
+
+The project's own checks on the bank's final database: SLVT 1.78% of cells,
+hold buffers 2.74% of cell area, 12 chains of 352 or 353 flops, func drop
+0.376% / 0.439% (the sign-off's activity) and shift drop 0.055% / 0.063%
+(maps in ``runs/ir_sgf_bank_*.png``), scan shift and capture simulation
+with no unknown flop (8 patterns, 139 s) and the four-state reset
+simulation pass.
+
+The top
+-------
+
+The top reached its clock tree on the bank's views from its routed stage
+(the view's LEF is the same from any stage; its timing is the routed
+bank's, not the final one's). The global route stage had not ended after
+3 h, single-threaded in ``repair_design`` within the incremental global
+route (``findNetsNearPosition`` under ``updateDirtyRoutes``, by a stack
+sample); the third top's stage took 1,580 s. A separate global route of the
+clock-tree database (4 threads, 94 s) showed no overflow at its end; the
+cause of the slow repair was not found. So no top was routed, finalled or
+signed off in this pass, and the top's last sign-off record stays the third
+top's. The flat timing checks, the group spacing, chain and scan simulation
+checks of the top, and ``make signoff`` end to end were not run.
