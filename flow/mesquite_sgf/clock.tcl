@@ -569,6 +569,10 @@ pull_late_port_registers clk $port_register_limit $port_register_buffer
 join_fences 0.0
 detailed_placement
 
+# The port budgets' reference register is picked again on the finished tree, as sign-off picks
+# it: the group alignment, the leaf splits and the port-register pulls above all move the
+# registers' arrivals after the first pick.
+read_constraints
 estimate_parasitics -placement
 report_clock_latency > $reports/4_cts_tree.rpt
 repair_timing -setup -repair_tns 100

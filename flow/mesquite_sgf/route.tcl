@@ -24,32 +24,47 @@ load_backend_stage 4_cts
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
 
-# global route, then repair on its parasitics
+# Slew, load and long wires are repaired on the placement estimate, ahead of the global route
+# and with margins against it. On the global-route parasitics repair_design legalised the
+# design after each buffer it placed and routed the changed nets again: on the top it had not
+# passed its first tenth of the nets after three hours (on the clock-tree database of the
+# rebuilt top, 14 s on the placement estimate, 219 slew and 2 wire misses, 270 buffers).
+# Margins against the detailed route: on the second top, repaired on the global route without
+# them, 205 pins read up to 446 ps of slew at ss against 320 once extracted (one-input gates on
+# long wires).
+estimate_parasitics -placement
+repair_electrical -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $slew_margin
+join_fences 0.0
+legalise_repairs 5_grt_electrical
+
+# global route, then timing repair on its parasitics
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_grt_congestion.rpt
 estimate_parasitics -global_routing
 # the port budgets' reference registers are picked at the mean arrival with these parasitics
 read_constraints
 estimate_parasitics -global_routing
-# Margins against the detailed route: on the second top, repaired here without them, 205 pins
-# read up to 446 ps of slew at ss against 320 once extracted (one-input gates on long wires),
-# and setup lost 10 ps more than at global route on the output paths.
-repair_electrical -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-# timing repair can strip the repeaters of long nets, so slew is repaired once more
-repair_electrical -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $slew_margin
 
-# the repaired cells are legalised and their nets routed again
+# Hold repair and a second slew repair (timing repair can strip the repeaters of long nets) on
+# the placement estimate, inside an incremental route that keeps track of the changed nets.
+# On the global-route parasitics hold repair also legalised and routed again after each
+# buffer: on the rebuilt top's clock-tree database it had placed two of about 1,200 after 10
+# minutes, where setup repair (15 buffers) took 3 minutes.
 global_route -start_incremental
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+repair_electrical -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $slew_margin
+# the repaired cells are legalised and their nets routed again
 join_fences 0.0
 legalise_repairs 5_grt
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_incremental.rpt
 estimate_parasitics -global_routing
 
-# A second hold pass on the legalised cells' routes: on the second top the first pass ended at
-# +5.8 ps of its 15 ps margin, legalisation took that to -1.3 ps at ff, and sign-off read -11.7
-# ps at ff on input paths from squash_ssn.
+# A second hold pass on the legalised cells: on the second top the first pass ended at +5.8 ps
+# of its 15 ps margin, legalisation took that to -1.3 ps at ff, and sign-off read -11.7 ps at ff
+# on input paths from squash_ssn.
 global_route -start_incremental
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 join_fences 0.0
 legalise_repairs 5_grt_hold
