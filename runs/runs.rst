@@ -358,3 +358,53 @@ figure.
      - not run
      - 3,214.2
      - Rebuild on a new machine
+   * - top on the final bank views, clock tree
+     - ``mesquite_sgf``
+     - clock tree
+     - -82.1
+     - -2,166.4
+     - -26.1 SS, -32.5 FF
+     - not run
+     - not run
+     - 3,244.3
+     - The top on the rebuilt bank
+   * - top on the final bank views, global route
+     - ``mesquite_sgf``
+     - global route
+     - -40.0
+     - -386.5
+     - -3.9 SS, -17.0 FF
+     - none
+     - not run
+     - 3,323.2
+     - The top on the rebuilt bank
+   * - lane-entry fence trial, global route
+     - ``mesquite_sgf``
+     - global route
+     - -27.6
+     - -892.6
+     - +8.2 SS, -0.9 FF
+     - none
+     - not run
+     - 3,353.7
+     - The top on the rebuilt bank
+   * - top on the final bank views, final, full sign-off
+     - ``mesquite_sgf``
+     - final, extracted
+     - -15.8
+     - -187.5
+     - -7.8 (FF func), -41.6 (FF capture)
+     - -
+     - pass (deck)
+     - 3,323.2
+     - The top on the rebuilt bank
+   * - hold and slew on read-back global-route parasitics, trial
+     - ``mesquite_sgf``
+     - global route
+     - -46.3
+     - -786.7
+     - +18.1 SS, +5.8 FF
+     - none
+     - not run
+     - 3,366.6
+     - The top on the rebuilt bank

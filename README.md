@@ -16,28 +16,30 @@ The design is not signed off. Both levels have been routed to GDS and
 through every group of the sign-off command in all three modes. The bank,
 rebuilt with two ECO rounds (run record "Rebuild on a new machine"), passes
 23 groups, among them routing, DRC, LVS, clocks and func IR drop; its setup
-(-30.8 ps at SS) and 4 slew pins are open in `signoff/pending`. The top's
-last sign-off is the third top's (FAIL, run record "Third top and the
-bank's ECO to the end"); the top rebuilt with the new grid and the lockup
-latches reached its clock tree only. The RTL is frozen (specification, RTL
-freeze).
+(-30.8 ps at SS) and 4 slew pins are open in `signoff/pending`. The top,
+built again on the bank's final views with the new grid and the lockup
+latches (run record "The top on the rebuilt bank"), passes 23 groups, among
+them DRC, LVS, routing and func IR drop (1.43% / 1.22% against 1.8%); its
+setup (-15.8 ps at SS on the lane ports), hold in capture and at FF, 454
+slew pins, port skew at one corner and levels are open. The RTL is frozen
+(specification, RTL freeze).
 
 ## Targets and results
 
 | target (the specification's) | measured | run |
 |---|---|---|
 | core clock 800 MHz at SS, placed WNS within 5% of the period | bank +0.5 ps, top +0.2 ps (estimated parasitics, ideal clocks) | Routed pass of both levels |
-| setup and hold in every mode at SS and FF (signed off) | not signed off. Bank: func setup -30.8 ps at SS (78 endpoints), hold met in every mode and corner (+14.5 ps at FF the least). Third top: func setup -52.5 ps at SS on the lane budget paths, hold -610.3 ps in capture and shift from `scan_in` into the banks (the flow now adds lockup latches there; not yet signed off on a top) | `signoff run` on the bank (Rebuild on a new machine) and on the third top (Third top and the bank's ECO to the end) |
+| setup and hold in every mode at SS and FF (signed off) | not signed off. Bank: func setup -30.8 ps at SS (78 endpoints), hold met in every mode and corner (+14.5 ps at FF the least). Top: func setup -15.8 ps at SS on the lane ports' capture registers (33 endpoints); hold -7.8 ps at FF in func and shift, -41.6 ps at FF in capture (`bank_rst_n[7]` into `u_bank7/rst_n`); capture and shift hold at SS met (-610.3 ps on the third top, before the lockup latches) | `signoff run` on the bank (Rebuild on a new machine) and on the top (The top on the rebuilt bank) |
 | lookup to result at most 8 core cycles | 7 cycles | bench run `test=workload` (`FIGURE lookup_latency 7`) |
 | 64-element gather spread over the banks in 16 cycles | 16 cycles | bench run `test=workload` (`FIGURE gather_cycles 16`) |
 | about 173,000 placed cells, 64 SRAM macros | 181,687 placed (8 x 20,506 + 17,639), 64 macros; 218,275 routed (8 x 24,454 + 22,643) | Routed pass of both levels; Extracted views and the top's route |
-| SLVT at most 35% of cells | bank 1.78% (final database, Rebuild on a new machine), third top 2.84% | own check `check-slvt` |
-| hold buffers under 10% of cell area | bank 2.74% (final database, Rebuild on a new machine), third top 7.70% | own check `check-hold` |
-| shift groups at least 2 ns apart, trees within 0.3 ns | routed top missed: group 0 to 1 1,053.2 ps, spread 1,230.3 ps at SS, because its tree put 37 delay buffers ahead of the `hclk` multiplexer's test input. With the clock stage's fix (dc0e00c), on a trial top's global-routed database: 2,177.5 ps and 150.5 ps at SS, 2,268.0 ps and 128.9 ps at FF (pass); on the second top's global-routed database: 2,087.0 ps and 214.9 ps at SS, 2,202.2 ps and 160.0 ps at FF (pass); no top with it routed in detail yet | own check `check-spacing` (Extracted views and the top's route) |
-| static IR drop at most 3% per rail, both modes | func: bank 0.367% VDD and 0.442% VSS against 0.6% (pass, sign-off); third top 7.06% VDD and 6.18% VSS against 1.8% (open; the new top grid read 1.53% and 1.24% in a floorplan trial, not yet signed off). Shift: bank 0.055% VDD and 0.063% VSS (pass, own check); third top 1.396% VDD and 1.214% VSS against 1.8% (pass) | `signoff run` on each level; own check `flow/checks/ir_shift.tcl` (Rebuild on a new machine; Third top and the bank's ECO to the end) |
+| SLVT at most 35% of cells | bank 1.78% (final database, Rebuild on a new machine), top 3.45% (The top on the rebuilt bank) | own check `check-slvt` |
+| hold buffers under 10% of cell area | bank 2.74% (final database, Rebuild on a new machine); top 10.10%, missed, most on the lane ports' inputs (The top on the rebuilt bank; third top 7.70%) | own check `check-hold` |
+| shift groups at least 2 ns apart, trees within 0.3 ns | final top, database with placement parasitics: 2,216.7 ps and 104.3 ps at SS, 2,339.6 ps and 65.6 ps at FF; flat with the sign-off's SPEF: 2,211.0 ps and 110.9 ps at SS, 2,303.4 ps and 80.5 ps at FF (pass) | own check `check-spacing` (The top on the rebuilt bank) |
+| static IR drop at most 3% per rail, both modes | func: bank 0.367% VDD and 0.442% VSS against 0.6%, top 1.43% VDD and 1.22% VSS against 1.8% (pass, sign-off). Shift: bank 0.055% VDD and 0.063% VSS, top 0.266% VDD and 0.211% VSS (pass, own check) | `signoff run` on each level; own check `flow/checks/ir_shift.tcl` (Rebuild on a new machine; The top on the rebuilt bank) |
 | scan chains within a bank at most 400 flops, balanced within 10% | 12 chains of 352 or 353 flops per bank (final database, Rebuild on a new machine) | own check `check-chains` |
-| scan shift and MBIST pass on the final netlist | scan shift and capture with no unknown flop and the four-state reset pass on both final netlists (bank 8 patterns; top with all eight banks, 104 chains, 2 patterns, 835 s); the sign-off command's gate-level runs, MBIST among them, pass 24 of 24 on the bank's and the top's synthesised and final netlists after the assertion change (`--only gatesim`) | `make gatesim-scan-top gatesim-reset-top`; `signoff run ... --only gatesim` |
-| sign-off of both levels in all three modes | bank: 23 groups pass, slack and electrical open (the run's FAIL came only from the clocks and IR pending rows, which then covered nothing and are removed). Third top FAIL: 22 pass; slack, electrical, crossings, IR and levels open | `signoff run signoff/sgf_bank.toml --record` (Rebuild on a new machine), `signoff run signoff/mesquite_sgf.toml --record` (Third top and the bank's ECO to the end) |
+| scan shift and MBIST pass on the final netlist | scan shift and capture with no unknown flop and the four-state reset pass on both final netlists (bank 8 patterns; top with all eight banks, 104 chains, 2 patterns, 725 s, on the top of "The top on the rebuilt bank"); the sign-off command's gate-level runs, MBIST among them, pass 24 of 24 on the bank's and the top's synthesised and final netlists after the assertion change (`--only gatesim`) | `make gatesim-scan-top gatesim-reset-top`; `signoff run ... --only gatesim` |
+| sign-off of both levels in all three modes | bank OPEN: 25 groups pass, slack and electrical open. Top FAIL: 23 pass; clocks fails (port skew 69.7 ps against 62.5 at SS), crossings and IR fail only on pending rows that now cover nothing (removed); slack, electrical and levels open | `signoff run signoff/sgf_bank.toml --record` and `signoff run signoff/mesquite_sgf.toml --record` (The top on the rebuilt bank) |
 | coverage 90% of lines and branches | bank 100% and 100%, top 99.7% and 99.4% | `signoff run ... --only coverage` |
 | mutants 26 of 30 and 14 of 20 in control logic | top 28 of 30 and 19 of 20, bank 28 of 30 and 19 of 20 | `signoff run ... --only mutants` at each level |
 
@@ -51,7 +53,7 @@ self-checking testbench with its reference model (twelve runs), the protocol
 models, and the flow of both levels from synthesis to GDS. Both levels have
 been routed to GDS and through every group of the sign-off command; the
 latest figures are in the run records "Rebuild on a new machine" (bank)
-and "Third top and the bank's ECO to the end" (top), and in
+and "The top on the rebuilt bank" (top), and in
 `runs/signoff.csv`, which `signoff run --record` writes. The project's own
 checks are in place and each was seen failing on a bad input: SLVT share,
 hold buffer area, scan chains and groups, group spacing in shift, flat
@@ -63,27 +65,23 @@ has not been run end to end.
 Open, with the cause of each in the run records and a row each in
 `signoff/pending`:
 
-- The third top (run record "Third top and the bank's ECO to the end",
-  flow 0fd74fe) had a full sign-off run: FAIL, 22 groups pass, among them
-  DRC (the core grid's V6 fix holds), clocks, LVS, routing, sdc and
-  gatesim. Open: func setup -52.5 ps at SS on the lane budget paths into
-  the lane ports' head and tail registers (33 endpoints), output setup
-  -6.3 ps (1), func hold -6.2 ps at FF on one scan link, hold in capture
-  and shift -610.3 ps from `scan_in` into the banks (the flow repairs hold
-  in func only), 32 slew pins at SS, 96 unlisted crossings from `scan_in`,
-  func IR 7.06% against 1.8% (not yet read), and levels.
-- Since then (run record "Rebuild on a new machine") the flow has lockup
-  latches at the banks' scan inputs, a top grid with m8 and m9 straps
-  every 5.556 um and m7 straps every 2.16 um over the banks (func drop
-  1.53% / 1.24% in a floorplan trial) and `scan_in` listed as a static
-  crossing in func. The rebuilt top reached its clock tree (setup -100.8 ps
-  on the lane budget paths, estimated); its global route stage had not
-  ended after 3 h in slew repair, cause not found. No top with these
-  changes has been routed or signed off.
-- Flat timing and its spacing form stopped on the third top with "16 bank
-  instances, not 8": the clock stage's buffers beside the banks carry their
-  names. The checks now take the banks by their module; not yet run on a
-  final top.
+- The top (run record "The top on the rebuilt bank", flow ffdb1bd), full
+  sign-off run: FAIL, 23 groups pass, among them DRC, LVS, routing, IR
+  (func 1.43% / 1.22% against 1.8%), crossings and gatesim. Open: func
+  setup -15.8 ps at SS on the lane ports' capture registers (33
+  endpoints), whose window loses about a tenth of the 775 ps clock latency
+  to the derates on each side and carries hold buffers sized for FF; hold
+  -7.8 ps at FF in func and shift, -41.6 ps at FF in capture into
+  `u_bank7/rst_n`; 454 slew pins at SS on wire repeaters' inputs, repaired
+  on the placement estimate; port skew 69.7 ps at SS against 62.5 (14
+  registers); levels (the bank is OPEN).
+- The top's hold buffers are 10.10% of its cell area against under 10%,
+  most on the lane ports' inputs. Flat timing misses func setup by 61.0 ps
+  (a top-to-bank path through the bank's input hold buffers) and hold at FF
+  in func (-7.8 ps) and capture (-52.4 ps).
+- The global-route stage now repairs slew and hold on the placement
+  estimate (on the global-route parasitics repair legalised and rerouted
+  after every buffer and did not end in 3 h); it ends in 6 min.
 - The bank (run record "Rebuild on a new machine"): func setup -30.8 ps at
   SS after two ECO rounds, each routing every wire again on the kept
   guides, and 4 slew pins at SS.
