@@ -408,3 +408,13 @@ figure.
      - not run
      - 3,366.6
      - The top on the rebuilt bank
+   * - repeaters every 100 um at global route, trial
+     - ``mesquite_sgf``
+     - global route
+     - -30.4
+     - -567.6
+     - +19.1 SS, -71.8 FF
+     - none
+     - not run
+     - 3,656.1
+     - The top on the rebuilt bank

@@ -22,8 +22,9 @@ Runs of this pass, in order:
   and ``-ff`` with ``CHECK_DB_mesquite_sgf`` set to it);
 - the final database and GDS (``make top-final``), the layout picture;
 - ``signoff run signoff/mesquite_sgf.toml --record -j 12``;
-- a global-route trial that repairs hold and slew on the global route's
-  parasitics read back from SPEF (3 threads, a separate worktree; not
+- two global-route trials against the slew misses, one repairing hold and
+  slew on the global route's parasitics read back from SPEF, one with
+  repeaters every 100 um (3 threads each, a separate worktree; not
   committed);
 - the project's own checks on the final top: SLVT, hold buffers, chains,
   group spacing (database and flat), flat timing in every mode at SS and
@@ -192,7 +193,10 @@ clocks fails; slack, electrical and levels open.
 - electrical: 454 pins over the 0.32 ns slew limit at SS, 269 at TT and
   279 at FF in every mode (worst ``wire14577/A`` 0.5457 ns), against 32 on
   the third top: the inputs of wire repeaters 116 to 133 um from their
-  drivers, repaired on the placement estimate (below).
+  drivers, repaired on the placement estimate (below), among them the
+  ``scan_in`` nets from the east edge to the banks' lockup latches. Whether
+  their routes detour around the banks or run on the lower layers was not
+  read.
 - clocks: port skew in func at SS 69.7 ps at ``tail_bank[5]_reg`` against
   62.5 ps (14 of 1,530 port registers over); clock slew passes.
 - levels: found the bank's run of the earlier pass at FAIL (its pending
@@ -223,6 +227,15 @@ ps) and 4,916 hold buffers (4,603 in the routed top), and the worst pins
 (``wire15235/A`` 0.527 ns and the like) unchanged. Not kept: it trades
 setup and hold-buffer area for slew, and leaves the worst pins.
 
+A second trial kept the stage as committed but repaired long wires at 100
+um in place of 150 in the global-route stage (3 threads, 553 s): 2,216
+repeaters more, 101 pins over on the global route, setup -30.4 ps (67
+endpoints, TNS -567.6 ps), but hold -71.8 ps at FF (288 endpoints) and a
+worst pin of 0.701 ns (``wire15315/A``). Not kept either: shorter spacing
+on the estimate does not reach the worst nets, whose routed parasitics are
+about twice their estimate; the routes of those nets are the next thing to
+read.
+
 The project's own checks on the final top
 -----------------------------------------
 
@@ -242,7 +255,9 @@ The project's own checks on the final top
   without); func FF hold -7.8 ps; capture hold -5.4 ps SS and -52.4 ps FF
   (FAIL in those four sessions); shift passes (hold +23.6 ps SS, +7.4 ps
   FF). The capture and shift sessions read a setup slack of exactly 0.0 ps
-  at the top; not yet read.
+  at the top: lockup latches borrowing, such as ``scan_in[53]`` into
+  ``scan_lockup_u_bank4_5`` in capture at SS, which borrows 426.7 ps of its
+  open phase behind four wire repeaters of 184 to 282 ps each.
 - scan shift and capture simulation on the final netlists (2 patterns, all
   104 chains and four capture groups, no unknown flop) and the four-state
   reset simulation: pass.
