@@ -1,30 +1,686 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/backend.tcl
 source $flow_dir/eco.tcl
+source $flow_dir/vt_swap.tcl
 
-set hold_margin 15
-set setup_margin 10
-# the clock-pin slew limit at TT is 60 ps; wire sets these slews, nearly equal at ss and TT
-set clock_slew 55
-set clock_min_layer M4
-
-# the stage and the database it starts from (a second round starts from the first)
+# ECO on the routed top, after its threshold swaps. Three repairs that the stages before it do
+# not make, then a detailed route of the changed nets alone, every other wire kept:
+# - hold in the test modes, from the lists that flow/mesquite_sgf/test_hold.tcl wrote in a
+#   session of each mode: hold buffers at each endpoint's pin, as many as its worst corner needs;
+# - slew on the scan-in nets that run from the east edge's lower ports along the strip under the
+#   banks (their repeaters sit in the column channels, so that one net takes the channel down,
+#   a bank's width of M2 under it and the next channel up: 124 um of M2 and 111 um of M3 on
+#   net14473): a repeater at each turn in a channel; and on multi-pin nets, a larger driver;
+# - hold buffer area: hold buffers become the kit's hold cell HB1xp67 (0.0583 um2 against
+#   BUFx2's 0.0729, more delay), where setup allows, until the share is under the target.
+# The session reads the routed parasitics from the extraction of the stage it starts from
+# (flow/extract.tcl), since extracting here would drop the router's patches on the kept wires;
+# the changed nets are estimated on placement.
 set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "5_eco"}]
-set from [expr {[info exists ::env(FLOW_FROM)] ? $::env(FLOW_FROM) : "5_route"}]
-set resume [expr {[info exists ::env(FLOW_ECO_RESUME)] && $::env(FLOW_ECO_RESUME) eq "unfilled"}]
-load_backend_stage [expr {$resume ? "${stage}_unfilled" : $from}]
-# routing layers and the global route's capacities, as in the global route stage
+set from [expr {[info exists ::env(FLOW_FROM)] ? $::env(FLOW_FROM) : "5_vt"}]
+set clock_min_layer M4
+set test_hold_margin 8
+set setup_margin 10
+# setup left after a hold cell replaces a hold buffer, against the detailed route of the
+# changed nets (the bank's ECO extraction read up to 40 ps below its placement estimate)
+set swap_setup_margin 30
+set hold_share_target 9.7
+set hold_cell HB1xp67_ASAP7_75t_R
+# buffers with less delay, for endpoints whose setup the hold cell would break
+set hold_fallback_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+set repeater_cell BUFx12f_ASAP7_75t_SL
+set split_cell BUFx6f_ASAP7_75t_SL
+set split_group 16
+# a turn this far or less from its pin gets no repeater
+set short_leg 15.0
+
 proc route_settings {} {
   global min_layer max_layer clock_min_layer
   set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
   set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 }
 
-# eco_round saves the stage's database before extraction; FLOW_ECO_RESUME=unfilled takes the
-# routed database of an earlier run and redoes only fill and the rest
-if {$resume} {
-  eco_finish $stage
-} else {
-  eco_round $stage 0.0 $hold_margin $setup_margin $clock_slew
+# the worst slack of a kind (min or max) of paths to a pin at a corner, in ps, or "" if none
+proc eco_pin_slack {pin kind corner} {
+  set ends [find_timing_paths -to $pin -path_delay $kind -corner $corner -group_path_count 1 \
+    -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
 }
-report_backend_stage $stage "extracted from the routed wires"
+
+proc eco_um {dbu_value} {
+  return [expr {double($dbu_value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+# the centre of an instance's pin in um, or of the instance where the pin has no shape
+proc eco_iterm_point {iterm} {
+  set inst [$iterm getInst]
+  if {[catch {set box [$iterm getBBox]}] || $box eq "NULL"} {
+    set box [$inst getBBox]
+  }
+  return [list [eco_um [expr {([$box xMin] + [$box xMax]) / 2}]] [eco_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# hold instances are named hold<number>, as repair_timing names them; new ones continue the count
+proc eco_next_hold_index {} {
+  set last 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold([0-9]+)$} [$inst getName] -> number] && $number > $last} {
+      set last $number
+    }
+  }
+  return [expr {$last + 1}]
+}
+
+proc eco_hold_share {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cell_area 0.0
+  set hold_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_physical_only $master]} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  return [expr {100.0 * $hold_area / $cell_area}]
+}
+
+# A pin named in a report: brackets in an instance name match only escaped, and a bus bit of a
+# block's port (u_bank5/free_last[3]) only as it is
+proc eco_get_pin {name} {
+  set pin [get_pins -quiet [vt_escape $name]]
+  if {[llength $pin] == 0} {
+    set pin [get_pins -quiet $name]
+  }
+  return $pin
+}
+
+# Test-mode hold. Each endpoint gets hold cells in front of its pin until func timing shows
+# the delay that its worst corner lacked in the test mode: every path into the pin passes the
+# new cells, so their delay reads the same in func as in the test modes.
+proc eco_test_mode_hold {lists margin} {
+  global hold_cell
+  set needs {}
+  foreach list $lists {
+    if {![file readable $list]} {
+      error "eco: no test-mode hold list $list"
+    }
+    set handle [open $list]
+    foreach line [split [read $handle] \n] {
+      if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+      }
+      if {![regexp {^(\S+) (ss|ff) (-?[0-9.]+)$} $line -> pin corner slack]} {
+        error "eco: unparsed line in $list: $line"
+      }
+      set need [expr {$margin - $slack}]
+      set key [list $pin $corner]
+      if {![dict exists $needs $key] || [dict get $needs $key] < $need} {
+        dict set needs $key $need
+      }
+    }
+    close $handle
+  }
+  set pins {}
+  dict for {key need} $needs {
+    lassign $key pin corner
+    dict set pins $pin $corner $need
+  }
+  set block [ord::get_db_block]
+  set index [eco_next_hold_index]
+  set inserted 0
+  dict for {pin corners} $pins {
+    set sta_pin [eco_get_pin $pin]
+    if {[llength $sta_pin] != 1} {
+      error "eco: test-mode endpoint $pin matches [llength $sta_pin] pins"
+    }
+    set before {}
+    foreach corner {ss ff} {
+      dict set before $corner [eco_pin_slack $sta_pin min $corner]
+      if {[dict get $before $corner] eq ""} {
+        error "eco: $pin has no hold path in func, so the delay of its hold cells cannot be read"
+      }
+    }
+    # an endpoint that meets hold in the test mode and lacks only the margin is left where its
+    # setup has no room for the fastest buffer (about 15 ps at ss)
+    set violating 0
+    dict for {corner need} $corners {
+      if {$need > $margin} {
+        set violating 1
+      }
+    }
+    set setup [eco_pin_slack $sta_pin max ss]
+    if {!$violating && $setup ne "" && $setup < $::setup_margin + 15.0} {
+      puts [format "eco: %s needed %s within the margin, left: func setup %.1f" $pin $corners $setup]
+      continue
+    }
+    set count 0
+    set gained {ss 0.0 ff 0.0}
+    while 1 {
+      set short 0
+      dict for {corner need} $corners {
+        if {[dict get $gained $corner] < $need} {
+          set short 1
+        }
+      }
+      if {!$short} {
+        break
+      }
+      if {$count == 8} {
+        puts "eco: $pin still short after $count hold cells: gained $gained of $corners"
+        break
+      }
+      set iterm [sta::sta_to_db_pin $sta_pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        error "eco: no pin $pin in the database"
+      }
+      insert_buffer -buffer_cell $hold_cell -load_pins $sta_pin -location [eco_iterm_point $iterm] \
+        -buffer_name hold$index
+      eco_name_driver $iterm hold$index
+      # where the hold cell takes the pin's setup slack under the margin, a buffer with less
+      # delay takes its place
+      set cell [get_cells hold$index]
+      foreach faster $::hold_fallback_cells {
+        if {[eco_pin_slack $sta_pin max ss] >= $::setup_margin} {
+          break
+        }
+        vt_swap $cell $faster setup
+      }
+      incr index
+      incr count
+      incr inserted
+      foreach corner {ss ff} {
+        dict set gained $corner [expr {[eco_pin_slack $sta_pin min $corner] - [dict get $before $corner]}]
+      }
+      if {[eco_pin_slack $sta_pin max ss] < $::setup_margin} {
+        puts "eco: $pin short of setup with the fastest hold buffer, no further one"
+        break
+      }
+    }
+    set setup [eco_pin_slack $sta_pin max ss]
+    puts [format "eco: %s needed %s, %d hold cells, func gained ss %.1f ff %.1f, func setup %s" $pin \
+      $corners $count [dict get $gained ss] [dict get $gained ff] $setup]
+  }
+  puts "eco: test-mode hold, [dict size $pins] endpoints, $inserted hold cells"
+}
+
+# The new cell that drives a pin takes the given name, which the hold-buffer count matches,
+# where the resizer made one of its own from it
+proc eco_name_driver {iterm name} {
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "eco: no driver of [[$iterm getInst] getName]/[[$iterm getMTerm] getName] after the insertion"
+  }
+  if {[$driver getName] ne $name} {
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+      error "eco: [$driver getName] inserted where $name exists already"
+    }
+    $driver rename $name
+  }
+}
+
+# The column channels between the banks of each row, and each row's extent in y (um)
+proc eco_bank_rows {} {
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [eco_um [$box xMin]] [eco_um [$box xMax]] [eco_um [$box yMin]] [eco_um [$box yMax]]]
+  }
+  set result {}
+  dict for {y banks} $rows {
+    set banks [lsort -real -index 0 $banks]
+    set channels {}
+    for {set i 1} {$i < [llength $banks]} {incr i} {
+      lappend channels [expr {([lindex $banks $i-1 1] + [lindex $banks $i 0]) / 2.0}]
+    }
+    lappend result [list [lindex $banks 0 2] [lindex $banks 0 3] $channels]
+  }
+  # the spine lies above the lower row and below the upper one
+  set result [lsort -real -index 0 $result]
+  set sides {}
+  foreach row $result {
+    lappend sides [linsert $row end [expr {$row eq [lindex $result 0] ? "top" : "bottom"}]]
+  }
+  return $sides
+}
+
+# Repeaters between a driver and its one load that both lie in one bank row, in the column
+# channels or the east strip: a repeater where the route turns into the spine from the driver's
+# channel, one at each channel that it passes, and one where it turns down the load's channel; a
+# turn within short_leg of its pin gets none. Each new repeater goes in front of the load, from
+# the driver's side on, so that the chain runs in the order of the turns. The spine is the
+# corridor: a bank row's obstructions take every horizontal layer below M8, and the strips
+# beyond the rows, which the detailed route had used, took no new route in the incremental
+# global route (the repeaters of the first version sent their nets through the spine there).
+proc eco_corner_points {driver load rows} {
+  global short_leg
+  lassign [eco_iterm_point $driver] xd yd
+  lassign [eco_iterm_point $load] xl yl
+  foreach row $rows {
+    lassign $row low high channels spine_side
+    if {$yd < $low || $yd > $high || $yl < $low || $yl > $high} {
+      continue
+    }
+    set y [expr {$spine_side eq "top" ? $high - 0.5 : $low + 0.5}]
+    set between {}
+    foreach x $channels {
+      if {$x > min($xd, $xl) + $short_leg && $x < max($xd, $xl) - $short_leg} {
+        lappend between $x
+      }
+    }
+    set between [lsort -real $between]
+    if {$xd > $xl} {
+      set between [lreverse $between]
+    }
+    # turns from the driver to the load
+    set points {}
+    if {abs($yd - $y) > $short_leg} {
+      lappend points [list $xd $y]
+    }
+    foreach x $between {
+      lappend points [list $x $y]
+    }
+    if {abs($yl - $y) > $short_leg} {
+      lappend points [list $xl $y]
+    }
+    puts [format "eco: %s to %s, from (%.1f %.1f) to (%.1f %.1f) along the spine at y %.1f: %d turns" \
+      [[$driver getInst] getName] [[$load getInst] getName] $xd $yd $xl $yl $y [llength $points]]
+    return $points
+  }
+  return {}
+}
+
+proc eco_corner_repeaters {driver load rows index_name} {
+  upvar $index_name index
+  global repeater_cell
+  set points [eco_corner_points $driver $load $rows]
+  # the timer's name of the pin: the database escapes brackets in instance names
+  set load_pin [eco_get_pin [string map {\\ {}} "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
+  if {[llength $load_pin] != 1} {
+    error "eco: no single pin for [[$load getInst] getName]/[[$load getMTerm] getName]"
+  }
+  foreach point $points {
+    insert_buffer -buffer_cell $repeater_cell -load_pins $load_pin -location $point \
+      -buffer_name eco_slew$index
+    incr index
+  }
+  return [llength $points]
+}
+
+# A two-pin net whose pins lie in one bank row more than a bank apart gets corner repeaters.
+proc eco_strip_repeaters {net_name rows index_name} {
+  upvar $index_name index
+  set net [[ord::get_db_block] findNet $net_name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  lassign [eco_iterm_point $driver] xd yd
+  lassign [eco_iterm_point [lindex $loads 0]] xl yl
+  if {abs($xd - $xl) < 60.0} {
+    return 0
+  }
+  return [eco_corner_repeaters $driver [lindex $loads 0] $rows index]
+}
+
+# Repeaters of an earlier ECO round (eco_slew*) move to the turns of the chain that they form,
+# from its driver to its load, in the chain's order; where a chain has more repeaters than turns,
+# the rest go beside the last turn. The first version of the stage inserted each net's repeaters
+# after the driver from the load's side on, so that its chains ran across the spine and back (a
+# 1.22 ns slew at eco_slew10720724/A). Removing them instead stopped the incremental global route
+# (GRT-0703). The moved repeaters are returned, so that legalisation and the route take them as
+# changed.
+proc eco_rebuild_repeater_chains {rows} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set repeaters {}
+  foreach inst [$block getInsts] {
+    if {[string match eco_slew* [$inst getName]]} {
+      dict set repeaters [$inst getName] $inst
+    }
+  }
+  set moved {}
+  set chains 0
+  dict for {name inst} $repeaters {
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [dict exists $repeaters [[$driver getInst] getName]]} {
+      continue
+    }
+    # the head of a chain: follow it to the first load that is no earlier repeater
+    set chain [list $inst]
+    set current $inst
+    while 1 {
+      set loads {}
+      foreach iterm [[[$current findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        error "eco: repeater [$current getName] drives [llength $loads] loads"
+      }
+      set load [lindex $loads 0]
+      if {![dict exists $repeaters [[$load getInst] getName]]} {
+        break
+      }
+      set current [$load getInst]
+      lappend chain $current
+    }
+    set points [eco_corner_points $driver $load $rows]
+    if {[llength $points] == 0} {
+      continue
+    }
+    incr chains
+    for {set k 0} {$k < [llength $chain]} {incr k} {
+      set repeater [lindex $chain $k]
+      lassign [lindex $points [expr {min($k, [llength $points] - 1)}]] x y
+      $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $repeater setPlacementStatus PLACED
+      lappend moved [$repeater getName]
+    }
+  }
+  puts "eco: [dict size $repeaters] earlier repeaters, [llength $moved] moved to the turns of $chains chains"
+  return $moved
+}
+
+# the nets of the pins over their slew limit, with their pins; nets of the clock network are
+# left to the clock stages, since a repeater or a larger driver there moves the clock's arrival
+proc eco_slew_nets {} {
+  set nets {}
+  foreach pin [vt_slew_violators] {
+    set sta_pin [eco_get_pin $pin]
+    set net [get_nets -of_objects $sta_pin]
+    set clock 0
+    if {[catch {set clock [sta::is_clock $sta_pin]}]} {
+      set clock 1
+    }
+    if {$clock} {
+      puts "eco: $pin is on the clock network, left"
+      continue
+    }
+    dict lappend nets [get_full_name $net] $pin
+  }
+  return $nets
+}
+
+# whether any pin of a net is over its slew limit
+proc eco_net_over_slew {net_name} {
+  set violators [vt_slew_violators]
+  foreach pin [get_pins -of_objects [get_nets [vt_escape $net_name]]] {
+    if {[get_full_name $pin] in $violators} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the largest slew at the loads of a net, in ps
+proc eco_net_max_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Nets with many loads, whose slew the wire sets (a driver three sizes larger left 436 ps of
+# 455 on net9436's 68 loads): the loads, in order along the net's longer side, go in groups of
+# at most split_group to a buffer of their own at the group's centre.
+proc eco_split_loads {net_name index_name} {
+  upvar $index_name index
+  global split_group split_cell
+  set net [get_nets [vt_escape $net_name]]
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [eco_iterm_point [sta::sta_to_db_pin $pin]] x y
+    lappend loads [list $pin $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set count [llength $loads]
+  if {$count < $split_group / 2 || [llength [get_ports -quiet -of_objects $net]] > 0} {
+    return 0
+  }
+  set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -real -index $along $loads]
+  set groups [expr {($count + $split_group - 1) / $split_group}]
+  set size [expr {($count + $groups - 1) / $groups}]
+  for {set first 0} {$first < $count} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set sx 0.0
+    set sy 0.0
+    set pins {}
+    foreach load $group {
+      lassign $load pin x y
+      lappend pins $pin
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set n [llength $group]
+    insert_buffer -buffer_cell $split_cell -net $net -load_pins $pins \
+      -location [list [expr {$sx / $n}] [expr {$sy / $n}]] -buffer_name eco_split$index
+    incr index
+  }
+  puts "eco: $net_name, $count loads in $groups groups"
+  return $groups
+}
+
+# Multi-pin nets: the driver takes the next larger cell of its kind and threshold (the name's
+# drive strength), up to three steps, while a pin of the net is over its slew limit.
+proc eco_upsize_driver {net_name} {
+  set net [get_nets [vt_escape $net_name]]
+  set driver ""
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set driver [get_cells -of_objects $pin]
+  }
+  if {$driver eq ""} {
+    return 0
+  }
+  set steps 0
+  while {$steps < 3 && [eco_net_over_slew $net_name]} {
+    set master [get_property $driver ref_name]
+    if {![regexp {^(.+?)x[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> kind vt]} {
+      break
+    }
+    set area [get_property [lindex [get_lib_cells */$master] 0] area]
+    set next ""
+    set next_area 1e9
+    foreach cell [get_lib_cells */${kind}x*_ASAP7_75t_$vt] {
+      set name [get_name $cell]
+      if {![regexp "^${kind}x\[0-9\]+f?_ASAP7_75t_$vt\$" $name]} {
+        continue
+      }
+      set cell_area [get_property $cell area]
+      if {$cell_area > $area && $cell_area < $next_area} {
+        set next $name
+        set next_area $cell_area
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    vt_swap $driver $next slew
+    incr steps
+  }
+  puts "eco: $net_name driver [get_full_name $driver] [get_property $driver ref_name], $steps steps up"
+  return $steps
+}
+
+# Hold area: hold buffers (BUFx2) become the hold cell where the setup slack through them stays
+# over swap_setup_margin and their loads' slew stays under 250 ps (the limit is 320 ps), in order of setup slack, the
+# largest first, until the share of hold area is under the target.
+proc eco_hold_cells {target margin} {
+  global hold_cell
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]] && [[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_R"} {
+      set cell [get_cells [$inst getName]]
+      set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+      if {$slack ne "" && $slack ne "INF" && $slack > $margin} {
+        lappend candidates [list [$inst getName] $slack]
+      }
+    }
+  }
+  set candidates [lsort -real -decreasing -index 1 $candidates]
+  puts [format "eco: hold share %.2f%%, %d hold buffers with more than %.0f ps of setup slack" \
+    [eco_hold_share] [llength $candidates] $margin]
+  set swapped 0
+  set refused 0
+  set share [eco_hold_share]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach candidate $candidates {
+    if {$share < $target} {
+      break
+    }
+    set name [lindex $candidate 0]
+    set cell [get_cells $name]
+    set old [vt_swap $cell $hold_cell area]
+    set slack [get_property [get_pins $name/Y] slack_max]
+    set slew [eco_net_max_slew [get_nets -of_objects [get_pins $name/Y]]]
+    if {$slack < $margin || $slew > 250.0} {
+      vt_swap $cell $old undo
+      incr refused
+      continue
+    }
+    incr swapped
+    # 0.0146 um2 less hold area and cell area per swap
+    if {$swapped % 50 == 0} {
+      set share [eco_hold_share]
+    }
+  }
+  set share [eco_hold_share]
+  puts [format "eco: %d hold buffers became %s, %d refused; hold share %.2f%%" $swapped $hold_cell $refused $share]
+}
+
+proc eco_report {step} {
+  foreach corner $::backend_corners {
+    puts [format "eco: after %s, %s setup %.1f hold %.1f" $step $corner \
+      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+  }
+}
+
+# --- the stage ---
+load_backend_stage $from
+foreach corner $backend_corners {
+  read_spef -corner $corner $out_dir/$from.spef
+}
+# the port budgets' reference registers are picked again on the extraction, as in vt_stage
+read_constraints
+set ::vt_swap_count 0
+set ::vt_log [open $reports/${stage}_changes.rpt w]
+puts $::vt_log "# cell changes of stage $stage on $from (reason, instance, from -> to)"
+eco_report start
+remove_stage_fillers
+set masters [cell_masters]
+set places [cell_places]
+route_settings
+global_route -start_incremental
+# nets that the stage changes are estimated on placement, the others keep their extraction
+estimate_parasitics -placement
+foreach corner $backend_corners {
+  read_spef -corner $corner $out_dir/$from.spef
+}
+eco_report extraction
+
+eco_test_mode_hold [list $reports/${stage}_capture_hold.txt $reports/${stage}_shift_hold.txt] $test_hold_margin
+eco_report "test-mode hold"
+
+set rows [eco_bank_rows]
+set index 0
+set repeaters 0
+# moved repeaters count as changed cells for legalisation and the route; their nets, whose
+# extraction no longer holds, are left out of the slew repair below
+set moved [eco_rebuild_repeater_chains $rows]
+foreach name $moved {
+  dict unset masters $name
+}
+set slew_nets [eco_slew_nets]
+puts "eco: [dict size $slew_nets] nets with pins over their slew limit"
+set upsized 0
+set split 0
+dict for {net_name pins} $slew_nets {
+  set on_moved 0
+  foreach pin [get_pins -of_objects [get_nets [vt_escape $net_name]]] {
+    if {[get_full_name [get_cells -of_objects $pin]] in $moved} {
+      set on_moved 1
+    }
+  }
+  if {$on_moved} {
+    continue
+  }
+  set added [eco_strip_repeaters $net_name $rows index]
+  if {$added > 0} {
+    incr repeaters $added
+    continue
+  }
+  set added [eco_split_loads $net_name index]
+  if {$added > 0} {
+    incr split $added
+    continue
+  }
+  incr upsized [eco_upsize_driver $net_name]
+}
+puts "eco: $repeaters strip repeaters, $split load-group buffers, $upsized driver steps;\
+  [llength [vt_slew_violators]] slew pins left on the estimate"
+eco_report slew
+
+eco_hold_cells $hold_share_target $swap_setup_margin
+eco_report "hold cells"
+close $::vt_log
+report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical_estimate.rpt
+
+if {[info exists ::env(FLOW_ECO_DRY)]} {
+  puts "eco: dry run, no legalisation or routing"
+  exit
+}
+
+# new cells keep a site from their neighbours, whose pin access the router then finds as before
+set new_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $masters [$inst getName]]} {
+    lappend new_cells [$inst getName]
+  }
+}
+puts "eco: [llength $new_cells] new cells"
+set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+legalise_changed_cells $stage $masters 0.0
+check_placement
+route_settings
+destroy_touched_wires $masters $places
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+write_db $out_dir/${stage}_grt.odb
+# the detailed route of the changed nets follows in flow/mesquite_sgf/eco_route.tcl
