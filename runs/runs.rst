@@ -458,3 +458,23 @@ figure.
      - 14 markers
      - 3,328.2
      - Threshold swaps on the routed levels
+   * - ECO round 1 on the threshold-swapped top
+     - ``mesquite_sgf``
+     - final, extracted
+     - +0.3
+     - -
+     - +7.8 (FF func), -38.9 (FF capture)
+     - -
+     - 0 markers (router)
+     - 3,346.4
+     - ECO on the routed top
+   * - ECO round 2
+     - ``mesquite_sgf``
+     - final, extracted
+     - -3.9
+     - -
+     - +7.8 (FF func)
+     - -
+     - 0 markers (router)
+     - -
+     - ECO on the routed top

@@ -83,6 +83,15 @@ Open, with the cause of each in the run records and a row each in
   most on the lane ports' inputs. Flat timing misses func setup by 61.0 ps
   at SS (a top-to-bank path through the bank's input hold buffers) and hold
   in capture; func at FF passes.
+- An ECO stage on the routed top (run record "ECO on the routed top"):
+  hold cells for the test modes, repeaters at the turns of the scan-in nets
+  that run around the banks, load groups, and hold cells in place of hold
+  buffers. Round 1 closed shift hold and took the hold-buffer share to 9.69%
+  on the stage's count, but its route moved the test clocks' wires ahead of
+  the group multiplexers (capture hold -38.9 ps at FF, sign-off timing run
+  on a copy) and its repeaters, inserted in the wrong order, left 124 slew
+  pins; round 3, which reorders them, had not finished routing. The flow's
+  final stays `5_vt` until a round signs off.
 - `make signoff` has not been run end to end.
 
 ## Tools
@@ -104,7 +113,7 @@ rumur (Debian package `rumur`).
 | `make sim` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make bank-place`, `make top-place` | synthesis, floorplan and placement of each level into `build/` |
-| `make bank-final`, `make top-final` | clock tree, global and detailed route, fill, final database, netlist and GDS (stages `*-cts`, `*-grt`, `*-route`); the bank's final database comes from threshold swaps (`bank-vt`) on its second ECO round (`bank-eco`, `bank-eco2`; `BANK_FINAL_SOURCE`), the top's from threshold swaps (`top-vt`) on its routed stage, whose global route is followed by a capture-mode hold stage (`TOP_FINAL_SOURCE`) |
+| `make bank-final`, `make top-final` | clock tree, global and detailed route, fill, final database, netlist and GDS (stages `*-cts`, `*-grt`, `*-route`); the bank's final database comes from threshold swaps (`bank-vt`) on its second ECO round (`bank-eco`, `bank-eco2`; `BANK_FINAL_SOURCE`), the top's from threshold swaps (`top-vt`) on its routed stage; `TOP_FINAL_SOURCE=5_eco3_vt` takes three ECO rounds after it (`top-eco-vt`, `top-eco2-vt`, `top-eco3-vt`; not signed off) |
 | `make bank-abstract` | the bank's LEF and Liberty per corner, the top's views of it |
 | `klayout -zz -rd gds=... -rd out=... -r scripts/gds_picture.py` | a PNG of a GDS in KLayout's layout view |
 
