@@ -27,8 +27,8 @@ Runs of this pass, in order (threads pinned per run):
 - round 2, ``5_eco2`` from ``5_eco_vt``, to ``5_eco2_vt``, final database
   and GDS (12 threads);
 - round 3, ``5_eco3`` from ``5_eco2_vt`` (12 threads): its repair session
-  ran; its detailed route was in its second iteration (2,708 markers after
-  the first) when this record was written, and had not ended.
+  ran; its detailed route was stopped in its second iteration (2,708
+  markers after the first), to leave the machine to the CI run.
 
 Rounds 1 and 2 ran with earlier versions of ``flow/mesquite_sgf/eco.tcl``
 than the committed one: round 1 without the clock-network guard of the slew
@@ -180,7 +180,7 @@ Trials
 Open after this pass
 --------------------
 
-- Round 3's detailed route had not ended; its extraction, threshold swaps,
+- Round 3's detailed route was stopped; the route, its extraction, threshold swaps,
   final database and a full sign-off run are still to do, and the final of
   the flow stays ``5_vt`` (``TOP_FINAL_SOURCE``) until one of the rounds
   signs off.

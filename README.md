@@ -90,7 +90,7 @@ Open, with the cause of each in the run records and a row each in
   on the stage's count, but its route moved the test clocks' wires ahead of
   the group multiplexers (capture hold -38.9 ps at FF, sign-off timing run
   on a copy) and its repeaters, inserted in the wrong order, left 124 slew
-  pins; round 3, which reorders them, had not finished routing. The flow's
+  pins; the route of round 3, which reorders them, was stopped before it ended. The flow's
   final stays `5_vt` until a round signs off.
 - `make signoff` has not been run end to end.
 
