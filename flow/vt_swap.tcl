@@ -500,6 +500,10 @@ proc vt_stage {stage from setup_margin hold_margin} {
   # a setup pass again, for paths that the hold swaps slowed
   set setup_left [vt_repair_setup $setup_margin $hold_margin 1000]
   vt_report_slack setup
+  # a level's own pass, where its script defines one
+  if {[info commands vt_stage_extra] ne ""} {
+    vt_stage_extra $hold_margin
+  }
   # clock leaves, where a window of port_window_ps around the port registers' mean is given
   if {[info exists ::port_window_ps]} {
     set ::vt_setup_margin $setup_margin

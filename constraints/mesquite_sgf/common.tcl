@@ -21,6 +21,28 @@ set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 source /opt/signoff/sdc.tcl
+# The port budgets are the top's: sign-off measures the mean clock arrival on the top's registers,
+# the banks being blocks there. Flat timing of the whole hierarchy (the project's own check) links
+# the banks as logic, and names their instances in port_budget_skip_instances, so that the same
+# registers, and no bank register, set the budgets' reference there too.
+if {[info exists ::port_budget_skip_instances]} {
+  if {[info commands ::clock_arrival::latencies_all] ne ""} {
+    rename ::clock_arrival::latencies_all ""
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::latencies_all
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set kept {}
+    dict for {clock pins} [::clock_arrival::latencies_all $skip] {
+      dict for {pin corners} $pins {
+        set name [sta::get_full_name $pin]
+        if {[lindex [split $name /] 0] ni $::port_budget_skip_instances} {
+          dict set kept $clock $pin $corners
+        }
+      }
+    }
+    return $kept
+  }
+}
 set core [at_mean_arrival $core_clock]
 set fabric [at_mean_arrival $fabric_clock]
 

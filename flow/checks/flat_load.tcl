@@ -111,10 +111,13 @@ if {$top_spef ne "none"} {
 }
 
 # The SDC picks the registers nearest the mean arrival once the tree is built, as sign-off
-# reads it. Netlists from before the tree can be read with ideal clocks (CHECK_CLOCKS=ideal),
+# reads it, among the top's registers alone (port_budget_skip_instances, read by the SDC): with
+# the banks' registers in the mean, the reference moved 15 ps later and the port paths read
+# budgets that are not the top's. Netlists from before the tree can be read with ideal clocks (CHECK_CLOCKS=ideal),
 # which proves the mechanics only. The top's SDC has no register file of its own, so the
 # banks' 10% derate on the typical-only macro is added here.
 set ::clock_tree_built [expr {!([info exists ::env(CHECK_CLOCKS)] && $::env(CHECK_CLOCKS) eq "ideal")}]
+set ::port_budget_skip_instances [lmap bank $banks {get_full_name $bank}]
 proc read_mode {mode} {
   read_sdc $::root/constraints/mesquite_sgf/$mode.sdc
   if {$::clock_tree_built} {

@@ -2,6 +2,7 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/backend.tcl
 source $flow_dir/eco.tcl
 source $flow_dir/vt_swap.tcl
+source [file join [file dirname [file normalize [info script]]] bank_inputs.tcl]
 
 # ECO on the routed top, after its threshold swaps. Three repairs that the stages before it do
 # not make, then a detailed route of the changed nets alone, every other wire kept:
@@ -20,6 +21,11 @@ set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "5_eco"}
 set from [expr {[info exists ::env(FLOW_FROM)] ? $::env(FLOW_FROM) : "5_vt"}]
 set clock_min_layer M4
 set test_hold_margin 8
+# Hold margin at a bank's pins in the test modes (flow/mesquite_sgf/test_hold.tcl lists them up
+# to it): flat timing of the whole hierarchy read capture hold 10.8 ps worse than the views did
+# (bank_rst_n[7]_reg into u_bank7 at ff, -52.4 ps against -41.6 ps), the derates inside the bank
+# and the views' ideal transition not being in the views.
+set test_hold_bank_margin 20
 set setup_margin 10
 # setup left after a hold cell replaces a hold buffer, against the detailed route of the
 # changed nets (the bank's ECO extraction read up to 40 ps below its placement estimate)
@@ -29,10 +35,15 @@ set hold_cell HB1xp67_ASAP7_75t_R
 # buffers with less delay, for endpoints whose setup the hold cell would break
 set hold_fallback_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 set repeater_cell BUFx12f_ASAP7_75t_SL
+# beside a bank input's driver that is no buffer
+set bank_input_buffer BUFx6f_ASAP7_75t_L
 set split_cell BUFx6f_ASAP7_75t_SL
 set split_group 16
 # a turn this far or less from its pin gets no repeater
 set short_leg 15.0
+# a repeater within this distance (um, x and y added) of its turn counts as at the turn; the
+# legaliser moved the third round's repeaters up to a few sites from the points they were given
+set turn_tolerance 10.0
 
 proc route_settings {} {
   global min_layer max_layer clock_min_layer
@@ -102,6 +113,15 @@ proc eco_get_pin {name} {
   return $pin
 }
 
+# the hold margin of an endpoint: larger at a bank's pin (u_bank3/rst_n)
+proc eco_hold_margin {pin_name margin} {
+  set inst [lindex [split $pin_name /] 0]
+  if {[llength [get_cells -quiet -filter "ref_name == sgf_bank" [vt_escape $inst]]] == 1} {
+    return $::test_hold_bank_margin
+  }
+  return $margin
+}
+
 # Test-mode hold. Each endpoint gets hold cells in front of its pin until func timing shows
 # the delay that its worst corner lacked in the test mode: every path into the pin passes the
 # new cells, so their delay reads the same in func as in the test modes.
@@ -120,7 +140,7 @@ proc eco_test_mode_hold {lists margin} {
       if {![regexp {^(\S+) (ss|ff) (-?[0-9.]+)$} $line -> pin corner slack]} {
         error "eco: unparsed line in $list: $line"
       }
-      set need [expr {$margin - $slack}]
+      set need [expr {[eco_hold_margin $pin $margin] - $slack}]
       set key [list $pin $corner]
       if {![dict exists $needs $key] || [dict get $needs $key] < $need} {
         dict set needs $key $need
@@ -152,7 +172,7 @@ proc eco_test_mode_hold {lists margin} {
     # setup has no room for the fastest buffer (about 15 ps at ss)
     set violating 0
     dict for {corner need} $corners {
-      if {$need > $margin} {
+      if {$need > [eco_hold_margin $pin $margin]} {
         set violating 1
       }
     }
@@ -402,6 +422,11 @@ proc eco_rebuild_repeater_chains {rows} {
     for {set k 0} {$k < [llength $chain]} {incr k} {
       set repeater [lindex $chain $k]
       lassign [lindex $points [expr {min($k, [llength $points] - 1)}]] x y
+      # a repeater that an earlier round put at its turn stays, with its wires
+      lassign [$repeater getLocation] old_x old_y
+      if {abs($old_x / double($dbu) - $x) + abs($old_y / double($dbu) - $y) <= $::turn_tolerance} {
+        continue
+      }
       $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       $repeater setPlacementStatus PLACED
       lappend moved [$repeater getName]
@@ -586,6 +611,165 @@ proc eco_hold_cells {target margin} {
   puts [format "eco: %d hold buffers became %s, %d refused; hold share %.2f%%" $swapped $hold_cell $refused $share]
 }
 
+# Bank inputs short of their setup margin (flow/mesquite_sgf/bank_inputs.tcl) whose transition
+# is over bank_input_slew_ps: a buffer or inverter that drives the net goes up in size, up to
+# three steps, while the pin's transition stays over it and its setup slack gains; another
+# driver gets a buffer beside it that drives the net's loads. A change that takes hold at any
+# load of the net under the margin, or the pin's setup slack down, goes back.
+proc eco_bank_input_drive {hold_margin index_name} {
+  upvar $index_name index
+  set pins [bank_input_pins]
+  set upsized 0
+  set buffered 0
+  set left 0
+  foreach entry [bank_inputs_short $pins] {
+    lassign $entry pin slack margin slew
+    if {$slew <= $::bank_input_slew_ps} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set net [get_nets -of_objects $pin]
+    set driver ""
+    foreach other [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set driver [get_cells -of_objects $other]
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set steps 0
+    set master [get_property $driver ref_name]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      while {$steps < 3 && [get_property $pin slew_max] > $::bank_input_slew_ps} {
+        set master [get_property $driver ref_name]
+        set next [eco_next_size $master]
+        if {$next eq ""} {
+          break
+        }
+        set before [get_property $pin slack_max]
+        vt_swap $driver $next bank_in
+        if {[get_property $pin slack_max] <= $before || [eco_net_hold $net] < $hold_margin} {
+          vt_swap $driver $master undo
+          break
+        }
+        incr steps
+      }
+      incr upsized $steps
+    } else {
+      set before [get_property $pin slack_max]
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      set iterm [sta::sta_to_db_pin [lindex [get_pins -of_objects $net -filter "direction == output"] 0]]
+      insert_buffer -buffer_cell $::bank_input_buffer -net [get_full_name $net] -load_pins $loads \
+        -location [eco_iterm_point $iterm] -buffer_name eco_bank_in$index
+      incr index
+      if {[get_property $pin slack_max] <= $before} {
+        puts [format "eco: %s, a buffer beside %s gained no setup, kept for the transition" $name [get_full_name $driver]]
+      }
+      incr buffered
+    }
+    set after [get_property $pin slack_max]
+    puts [format "eco: bank input %s setup %.1f -> %.1f ps (margin %.1f), transition %.1f -> %.1f ps, driver %s %s" \
+      $name $slack $after $margin $slew [get_property $pin slew_max] [get_full_name $driver] [get_property $driver ref_name]]
+    if {$after < [bank_input_margin [get_property $pin slew_max]]} {
+      incr left
+    }
+  }
+  puts "eco: bank inputs, $upsized driver steps, $buffered buffers; $left inputs still under their margin"
+}
+
+# the next larger cell of a master's kind and threshold, or ""
+proc eco_next_size {master} {
+  if {![regexp {^(.+?)x[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> kind vt]} {
+    return ""
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set next ""
+  set next_area 1e9
+  foreach cell [get_lib_cells */${kind}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {![regexp "^${kind}x\[0-9\]+f?_ASAP7_75t_$vt\$" $name]} {
+      continue
+    }
+    set cell_area [get_property $cell area]
+    if {$cell_area > $area && $cell_area < $next_area} {
+      set next $name
+      set next_area $cell_area
+    }
+  }
+  return $next
+}
+
+# the least hold slack at the loads of a net
+proc eco_net_hold {net} {
+  set least 1e9
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $least} {
+      set least $slack
+    }
+  }
+  return $least
+}
+
+# Func setup at ss: on each endpoint under the margin, a cell of its worst path goes one size up
+# where that gains the endpoint's slack and keeps hold at the cell's loads over the margin;
+# registers, clock cells and hold buffers stay. The threshold swaps leave such endpoints where
+# every cell of the path is already of the fastest threshold (lane_req_addr[178] into
+# head_bank[24]_reg, -2.8 ps at sign-off on the third round, every data cell SL; a BUFx4f there
+# took 69 ps behind a BUFx6f that drives 31 fF).
+proc eco_setup_resize {setup_margin hold_margin max_rounds} {
+  set resized 0
+  set corner [lindex $::backend_corners 0]
+  set given_up {}
+  for {set round 0} {$round < $max_rounds} {incr round} {
+    set ends [find_timing_paths -path_delay max -corner $corner -group_path_count 200 \
+      -endpoint_path_count 1 -slack_max $setup_margin -sort_by_slack]
+    set path_end ""
+    foreach candidate $ends {
+      if {![dict exists $given_up [get_full_name [$candidate pin]]]} {
+        set path_end $candidate
+        break
+      }
+    }
+    if {$path_end eq ""} {
+      break
+    }
+    set endpoint [$path_end pin]
+    set endpoint_name [get_full_name $endpoint]
+    set best_gain 0.0
+    set best ""
+    set start [sta::time_sta_ui [$path_end slack]]
+    dict for {name cell} [vt_path_cells $path_end] {
+      set master [get_property $cell ref_name]
+      if {[string match hold* $name] || [regexp {^(ICG|DFF|SDF|DLL|DHL|sgf_bank|fakeregfile)} $master]} {
+        continue
+      }
+      set next [eco_next_size $master]
+      if {$next eq ""} {
+        continue
+      }
+      vt_swap $cell $next try
+      set gain [expr {[eco_pin_slack $endpoint max $corner] - $start}]
+      set hold [vt_cell_slack $cell slack_min]
+      vt_swap $cell $master undo
+      if {$gain > $best_gain && $hold >= $hold_margin} {
+        set best_gain $gain
+        set best [list $cell $next]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco: %s at %.1f ps of setup, no cell of its path gains by a size" $endpoint_name $start]
+      dict set given_up $endpoint_name 1
+      continue
+    }
+    lassign $best cell next
+    vt_swap $cell $next setup
+    incr resized
+    puts [format "eco: %s %.1f -> %.1f ps, %s to %s" $endpoint_name $start \
+      [eco_pin_slack $endpoint max $corner] [get_full_name $cell] $next]
+  }
+  puts "eco: setup sizing, $resized cells one size up, [dict size $given_up] endpoints left"
+}
+
 proc eco_report {step} {
   foreach corner $::backend_corners {
     puts [format "eco: after %s, %s setup %.1f hold %.1f" $step $corner \
@@ -657,6 +841,12 @@ dict for {net_name pins} $slew_nets {
 puts "eco: $repeaters strip repeaters, $split load-group buffers, $upsized driver steps;\
   [llength [vt_slew_violators]] slew pins left on the estimate"
 eco_report slew
+
+eco_bank_input_drive $test_hold_margin index
+eco_report "bank inputs"
+
+eco_setup_resize 5.0 $test_hold_margin 60
+eco_report "setup sizing"
 
 eco_hold_cells $hold_share_target $swap_setup_margin
 eco_report "hold cells"

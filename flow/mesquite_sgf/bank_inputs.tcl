@@ -1,0 +1,59 @@
+# Setup margin at the banks' inputs, shared by the top's ECO stage (flow/mesquite_sgf/eco.tcl)
+# and its threshold swaps (flow/mesquite_sgf/vt.tcl).
+#
+# The bank's timing views hold scalar setup and hold values, taken with an ideal transition at
+# each input (the views are written from an SDC without a driving cell) and without the on-chip
+# variation derates inside the bank. Flat timing of the whole hierarchy (the project's own
+# check, both netlists with the sign-off's SPEF files) therefore reads a path into a bank later
+# than the top's timing on the views. On the threshold-swapped top the difference was 28 ps at a
+# 15 ps transition at the bank's pin and grew with the transition, to 65 to 83 ps at 165 to
+# 295 ps (33 setup endpoints inside banks 3, 6 and 7; the 5% derates on the bank's clock and
+# data paths give about 21 ps of it, the first hold buffer behind the pin, slowed by the
+# transition, the rest). A bank input's setup slack on the views is held over an estimate of
+# that difference with 5 ps to spare: 40 ps and 0.19 ps for each ps of transition at the pin.
+
+set bank_input_base_ps 40.0
+set bank_input_per_slew 0.19
+# the transition above which the ECO stage makes a bank input's driver stronger
+set bank_input_slew_ps 80.0
+
+proc bank_input_margin {slew_ps} {
+  return [expr {$::bank_input_base_ps + $::bank_input_per_slew * $slew_ps}]
+}
+
+# The data inputs of every bank instance: the clock and the pins that case analysis holds in
+# func (scan_en, test_mode) left out.
+proc bank_input_pins {} {
+  set pins {}
+  foreach inst [get_cells -filter "ref_name == sgf_bank" *] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      set port [get_property $pin lib_pin_name]
+      if {$port in {clk scan_en test_mode VDD VSS}} {
+        continue
+      }
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "bank_inputs: no input pin of an sgf_bank instance"
+  }
+  return $pins
+}
+
+# {pin slack_ps margin_ps slew_ps} of each bank input whose setup slack (worst corner) is
+# under its margin, the least slack first
+proc bank_inputs_short {pins} {
+  set short {}
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    set slew [get_property $pin slew_max]
+    if {$slack eq "" || $slack eq "INF" || $slew eq ""} {
+      continue
+    }
+    set margin [bank_input_margin $slew]
+    if {$slack < $margin} {
+      lappend short [list $pin $slack $margin $slew]
+    }
+  }
+  return [lsort -real -index 1 $short]
+}
