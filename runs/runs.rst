@@ -478,3 +478,33 @@ figure.
      - 0 markers (router)
      - -
      - ECO on the routed top
+   * - ECO round 3, sign-off run into a scratch folder
+     - ``mesquite_sgf``
+     - final, sign-off
+     - -2.8
+     - -3.8
+     - +7.8 (least, every mode)
+     - -
+     - pass (sign-off)
+     - 3,414.5
+     - ECO on the routed top
+   * - ECO round 4
+     - ``mesquite_sgf``
+     - final, extracted
+     - -2.8
+     - -
+     - +8.5 (FF func)
+     - -
+     - 0 markers (router)
+     - -
+     - ECO on the routed top
+   * - ECO round 5, full sign-off
+     - ``mesquite_sgf``
+     - final, sign-off
+     - -3.1
+     - -6.4
+     - +8.2 (least, every mode)
+     - -
+     - pass (sign-off)
+     - 3,417.7
+     - ECO on the routed top

@@ -28,7 +28,22 @@ Runs of this pass, in order (threads pinned per run):
   and GDS (12 threads);
 - round 3, ``5_eco3`` from ``5_eco2_vt`` (12 threads): its repair session
   ran; its detailed route was stopped in its second iteration (2,708
-  markers after the first), to leave the machine to the CI run.
+  markers after the first), to leave the machine to the CI run; in a later
+  session the whole round again from its two test-mode lists, to
+  ``5_eco3_vt``, final database and GDS (12 threads), and ``signoff run``
+  on that final database into a scratch folder (``-j 12``, not recorded);
+- probes on the flat netlists and on ``5_vt`` and ``5_eco2_vt`` with the
+  views (1 to 3 threads each, scratch folder): the flat setup misses and
+  the transitions at the banks' inputs, under "Flat timing into the banks";
+- two flat timing runs on the scratch sign-off of round 3 (func at SS,
+  capture at FF; 2 threads each);
+- ``5_eco3_vt`` again with the bank-input pass (4 threads), a dry run of
+  round 4 (8 threads), round 4, ``5_eco4`` from ``5_eco3_vt``, and round 5,
+  ``5_eco5`` from ``5_eco4_vt``, each to its threshold swaps, final
+  database and GDS (12 threads);
+- ``signoff run signoff/mesquite_sgf.toml --record -j 12`` on round 5's
+  final database, the own checks and the gate-level simulations of the top
+  on it.
 
 Rounds 1 and 2 ran with earlier versions of ``flow/mesquite_sgf/eco.tcl``
 than the committed one: round 1 without the clock-network guard of the slew
@@ -163,6 +178,92 @@ three times (``eco_slew10720724/A`` 1.224 ns). Round 2 added repeaters on
 those chains the same way. Round 3 moves all 350 earlier repeaters to the
 turns of their 59 chains, in order, and adds 4 hold cells.
 
+Rounds 3 to 5
+-------------
+
+Round 3 moved the 354 repeaters of rounds 1 and 2 to the turns of their 61
+chains, in order, and added 4 strip repeaters and 4 hold cells; its detailed
+route ended in one session (1,644 s, 0 markers, 0 antenna violations). On
+its extraction the flow read no pin over the slew limit, func setup -3.0 ps
+at SS and hold +9.0 ps at FF. ``signoff run`` on its final database (scratch
+folder, not recorded) passed every group but two: ``electrical`` only
+because the pending row ``mesquite_sgf:electrical`` no longer had a miss,
+and ``slack`` with func setup -2.8 ps at SS on 2 of 5,360 endpoints
+(``lane_req_addr[178]`` into ``head_bank[24]_reg``); hold passed in every
+mode at every corner (least +7.8 ps), and DRC, LVS, routing and IR passed.
+Flat timing on that run: capture at FF passed (hold +7.8 ps), func at SS
+missed by 57.3 ps inside the banks (next section).
+
+Round 4 started from ``5_eco3_vt`` taken again with the bank-input pass of
+the threshold swaps (92 cells on 10 paths one threshold step faster; no bank
+input left under its margin). It added 1 test-mode hold cell, moved the 9
+repeaters that stood more than 10 um from their turns, and took 19 cells on
+lane-port input paths one size up (``eco_setup_resize``: every data cell of
+``lane_req_addr[178]`` to ``head_bank[24]_reg`` was SL already, and a
+``BUFx4f`` there took 69 ps behind a ``BUFx6f`` driving 31 fF), which read
+func setup +5.0 ps at SS on the estimate. Its route (one session, 1,630 s,
+0 markers) read -2.8 ps on the extraction (``head_bank[29]_reg``), and 18
+pins over the slew limit on one net that it had rerouted (``net12780``, a
+``BUFx16f`` with 76 loads; 332 ps against 320 ps).
+
+Round 5 split ``net12780``'s loads into 5 groups and sized with a margin of
+15 ps (112 cells one size up, 38 endpoints with no cell that gained); its
+estimate read -2.1 ps at SS (``head_bank[22]_reg``, whose path had no cell
+left to size). Route one session, 1,592 s, 0 markers; extracted: no slew
+pin, func setup -3.2 ps at SS, hold +8.1 ps at FF, capture hold +8.5 ps and
+shift hold +7.7 ps at FF in the test-mode lists. The flow's final is round 5
+(``TOP_FINAL_SOURCE = 5_eco5_vt``).
+
+The lane-port input paths (``lane_req_addr`` through the bank-index hash
+into ``head_bank`` and ``head_key``) stay short of setup by about 3 ps after
+three attempts: the threshold swaps (every data cell SL), the sizing of
+round 4 (+5.0 ps on the estimate, -2.8 ps routed) and that of round 5 with a
+margin for the route (-3.2 ps routed). The cause is in the budget and the
+tree: the input delay of 810 ps leaves 440 ps inside the top, taken from the
+port registers' reference (``u_lane_port2.tail_entry[50]_reg``, 727 ps at
+SS, on round 3), while the capturing ``head_bank`` registers sit on the lane
+ports' gated head clocks 43 to 60 ps earlier (``head_bank[24]_reg`` 667 ps
+on round 3, ``head_bank[21]_reg`` 684 ps on round 5). Each route moves these paths
+by 5 to 10 ps against the estimate.
+
+Flat timing into the banks
+--------------------------
+
+The own flat-timing check (both final netlists with the sign-off's SPEF
+files) read func setup at SS 61.0 ps short on the signed-off threshold
+swaps, where sign-off passed. Two causes were found:
+
+- Port budgets. The top's SDC takes the port budgets from the register
+  nearest the mean clock arrival, which sign-off measures on the top's
+  registers, the banks being blocks. Linked flat, the banks' registers
+  joined the mean, and the reference (``u_bank1``'s ``entry_key[4]_reg``,
+  735.8 ps) came 15.3 ps after the top's (``insert_slot[17]_reg``,
+  720.5 ps), so 92 port paths read misses of up to 15.0 ps that are not the
+  top's budgets. The check now names the bank instances to the SDC
+  (``port_budget_skip_instances``), which then leaves their registers out of
+  the mean; sign-off, which does not set the variable, reads the SDC as
+  before. Func at SS then read 33 misses, all into banks.
+- The bank's views. ``write_timing_model`` writes scalar setup and hold
+  values, taken with an ideal transition at each input and without the
+  derates inside the bank. ``head_wait[2]_reg`` to ``u_bank3``'s
+  ``r2_data[60]_reg`` read +6.4 ps on the views (setup value -104.6 ps at
+  ``req_data[60]``) and -61.0 ps flat: the 5% derates on the bank's clock
+  (252 ps inside the bank) and data paths give about 21 ps, and the first
+  hold buffer behind the pin, fed a 243 ps transition by a ``BUFx2`` over
+  27.6 fF of wire, the rest. Over the 33 endpoints the difference was 28 ps
+  at a 15 ps transition and 47 to 83 ps at 72 to 295 ps.
+
+``flow/mesquite_sgf/bank_inputs.tcl`` sets a margin on each bank input's
+setup slack on the views: 40 ps and 0.19 ps per ps of transition at the pin,
+which covers 32 of the 33 measured differences (``u_bank7/req_key[1]``:
+68.2 ps against 67.2 ps; the transitions of this fit were read on
+``5_eco2_vt``, the flat slacks on ``5_vt``). The threshold swaps hold
+it from round 3 on, and the ECO makes the drivers of short inputs stronger
+where their transition is over 80 ps (no input was short by round 4).
+Test-mode hold at the banks' pins is repaired to 20 ps, not 8 ps, since
+capture hold flat read 10.8 ps worse than on the views (``bank_rst_n[7]_reg``
+into ``u_bank7`` at FF).
+
 Trials
 ------
 
@@ -177,13 +278,70 @@ Trials
   only the margin; the faster fallback cells and the rule that leaves such
   endpoints where setup has no room took it back to -3.8 ps.
 
+Final sign-off and own checks on round 5
+----------------------------------------
+
+``signoff run signoff/mesquite_sgf.toml --record -j 12`` on round 5's final
+database (``runs/signoff.csv``): SIGNOFF_VERDICT. The first run on the same
+database failed ``electrical`` only because the pending row
+``mesquite_sgf:electrical`` no longer had a miss under it; the row was
+removed and the run repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure on round 5's final
+   * - sign-off slack
+     - func setup -3.1 ps at SS on 4 of 5,360 endpoints (-6.4 ps in all,
+       ``lane_req_addr[124]`` into ``head_bank[21]_reg``); every other
+       setup and every hold check met in func, capture and shift at SS, TT
+       and FF (least hold +8.2 ps)
+   * - sign-off electrical
+     - no pin over its slew or capacitance limit (279 slew pins at SS on the
+       final before the ECO rounds)
+   * - sign-off DRC, LVS, routing, IR, clocks, gatesim, mutants and the rest
+     - pass (27 groups in the first run)
+   * - cell area
+     - 3,417.7 um2 (3,323.2 before the ECO rounds)
+   * - SLVT share (own check)
+     - bank 1.93%, top 6.80% (1,611 of 23,695 cells; limit 35%)
+   * - hold-buffer share (own check)
+     - top 4,754 hold buffers, 327.8 of 3,417.7 um2, 9.59% (limit under
+       10%; was 10.10%); bank 2.74%
+   * - scan chains (own check)
+     - pass: 104 chains at the top, 96 with lockup latches; 12 chains of 352
+       or 353 flops in each bank
+   * - group spacing in shift (own check)
+     - pass: database 2,339.5 ps and 66.1 ps at FF; flat 2,299.3 ps and
+       87.5 ps at FF, insertion spread 124.6 ps at SS
+   * - flat timing (own check)
+     - func SS **FAIL**, setup -3.0 ps on the same lane-port paths that
+       sign-off reads at -3.1 ps; paths into the banks +10.5 ps (was
+       -61.0 ps), hold +18.5 ps; func FF pass (setup +141.5 ps, hold
+       +8.3 ps); capture pass (hold +18.5 ps at SS, +8.2 ps at FF); shift
+       pass (hold +27.5 ps at SS, +13.2 ps at FF); setup 0.0 ps in the test
+       modes is the lockup latches' borrowing
+   * - gate-level simulation (``make gatesim-scan-top gatesim-reset-top``)
+     - pass: the 104 chains return their streams, capture leaves no flop
+       unknown in any group, no control output unknown after reset (scan
+       512 s, reset 43 s)
+
+Layout of the final top: ``runs/mesquite_sgf_eco_gds.png`` (M2 to M6 drawn).
+
 Open after this pass
 --------------------
 
-- Round 3's detailed route was stopped; the route, its extraction, threshold swaps,
-  final database and a full sign-off run are still to do, and the final of
-  the flow stays ``5_vt`` (``TOP_FINAL_SOURCE``) until one of the rounds
-  signs off.
-- Capture hold depends on the routed wires of the test clocks ahead of the
-  group multiplexers, which every round's detailed route moves.
-- The own checks and gate-level simulations were not run on the ECO rounds.
+- Func setup at SS on the lane-port input paths: -3.1 ps on 4 endpoints at
+  sign-off and -3.0 ps flat, after three attempts (above).
+- Rounds 1 and 2 ran with earlier versions of ``flow/mesquite_sgf/eco.tcl``
+  (above), and round 4 with a sizing margin of 5 ps and 60 paths where the
+  committed stage has 15 ps and 150 (round 5 ran the committed one, bar a
+  comment in ``flow/mesquite_sgf/bank_inputs.tcl``). A rebuild from a clean
+  checkout runs the committed version in every round, which has not been run
+  end to end (``make signoff``).
+- The margin at the banks' inputs is a fit to the measured differences
+  between the views and flat timing. The views as written here
+  (``write_timing_model`` from an SDC without a driving cell) hold scalar
+  constraints; views whose constraints follow the input transition were not
+  tried.

@@ -10,7 +10,8 @@
 # 295 ps (33 setup endpoints inside banks 3, 6 and 7; the 5% derates on the bank's clock and
 # data paths give about 21 ps of it, the first hold buffer behind the pin, slowed by the
 # transition, the rest). A bank input's setup slack on the views is held over an estimate of
-# that difference with 5 ps to spare: 40 ps and 0.19 ps for each ps of transition at the pin.
+# that difference: 40 ps and 0.19 ps for each ps of transition at the pin, which covers 32 of
+# the 33 measured differences (u_bank7/req_key[1]: 68.2 ps against 67.2 ps).
 
 set bank_input_base_ps 40.0
 set bank_input_per_slew 0.19

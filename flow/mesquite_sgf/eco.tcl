@@ -845,7 +845,9 @@ eco_report slew
 eco_bank_input_drive $test_hold_margin index
 eco_report "bank inputs"
 
-eco_setup_resize 5.0 $test_hold_margin 60
+# the margin covers the route: round 4's sizing reached +5.0 ps on the estimate, and its routed
+# extraction read -2.8 ps at ss on the same lane-port paths
+eco_setup_resize 15.0 $test_hold_margin 150
 eco_report "setup sizing"
 
 eco_hold_cells $hold_share_target $swap_setup_margin

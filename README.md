@@ -17,28 +17,29 @@ GDS and through every group of the sign-off command in all three modes. The
 bank, rebuilt with two ECO rounds (run record "Rebuild on a new machine")
 and finished with threshold swaps on its routed database (run record
 "Threshold swaps on the routed levels"), is signed off: `SIGNOFF PASS
-sgf_bank`, 27 groups. The top, with threshold swaps on its routed database
-(same record), is OPEN: 26 groups pass, among them func setup and hold at
-every corner, clocks (port skew), levels, DRC, LVS, routing and IR; hold in
-capture and shift mode and 279 slew pins are open in `signoff/pending`. The
-RTL is frozen (specification, RTL freeze).
+sgf_bank`, 27 groups. The top, after five ECO rounds on its routed database
+(run record "ECO on the routed top"), is OPEN on one item: func setup at SS
+misses by 3.1 ps on 4 lane-port input paths (`signoff/pending`); hold in
+every mode and corner, slew, clocks, levels, DRC, LVS, routing and IR pass.
+The RTL is frozen (specification, RTL freeze).
 
 ## Targets and results
 
 | target (the specification's) | measured | run |
 |---|---|---|
 | core clock 800 MHz at SS, placed WNS within 5% of the period | bank +0.5 ps, top +0.2 ps (estimated parasitics, ideal clocks) | Routed pass of both levels |
-| setup and hold in every mode at SS and FF (signed off) | not signed off at the top. Bank: met in every mode and corner (func setup +10.5 ps at SS, hold +14.5 ps at FF the least; SIGNOFF PASS). Top: func setup and hold met at every corner (setup +0.3 ps at SS on the lane ports, was -15.8 ps; hold +1.1 ps at FF); hold open in capture, -41.6 ps at FF (22 endpoints, `bank_rst_n[7]` into `u_bank7/rst_n`) and -3.0 ps at SS, and in shift, -7.6 ps at FF (18 endpoints) and -3.0 ps at SS | `signoff run` on the bank and on the top (Threshold swaps on the routed levels) |
+| setup and hold in every mode at SS and FF (signed off) | not signed off at the top. Bank: met in every mode and corner (func setup +10.5 ps at SS, hold +14.5 ps at FF the least; SIGNOFF PASS). Top: hold met in func, capture and shift at every corner (least +8.2 ps); func setup -3.1 ps at SS on 4 of 5,360 endpoints (`lane_req_addr[124]` into `head_bank[21]_reg`), missed after three attempts | `signoff run` on the bank (Threshold swaps on the routed levels) and on the top (ECO on the routed top) |
 | lookup to result at most 8 core cycles | 7 cycles | bench run `test=workload` (`FIGURE lookup_latency 7`) |
 | 64-element gather spread over the banks in 16 cycles | 16 cycles | bench run `test=workload` (`FIGURE gather_cycles 16`) |
 | about 173,000 placed cells, 64 SRAM macros | 181,687 placed (8 x 20,506 + 17,639), 64 macros; 218,275 routed (8 x 24,454 + 22,643) | Routed pass of both levels; Extracted views and the top's route |
-| SLVT at most 35% of cells | bank 1.93%, top 4.67% (final databases, Threshold swaps on the routed levels) | own check `check-slvt` |
-| hold buffers under 10% of cell area | bank 2.74%; top 10.10%, missed, most on the lane ports' inputs (final databases, Threshold swaps on the routed levels; the swaps change no area; third top 7.70%) | own check `check-hold` |
-| shift groups at least 2 ns apart, trees within 0.3 ns | final top, database with placement parasitics: 2,216.7 ps and 104.3 ps at SS, 2,339.5 ps and 65.6 ps at FF; flat with the sign-off's SPEF: 2,211.0 ps and 110.9 ps at SS, 2,303.4 ps and 80.5 ps at FF (pass) | own check `check-spacing` (Threshold swaps on the routed levels) |
+| SLVT at most 35% of cells | bank 1.93% (Threshold swaps on the routed levels), top 6.80% (ECO on the routed top) | own check `check-slvt` |
+| hold buffers under 10% of cell area | bank 2.74% (Threshold swaps on the routed levels); top 9.59%, 327.8 of 3,417.7 um2 (ECO on the routed top; was 10.10%) | own check `check-hold` |
+| shift groups at least 2 ns apart, trees within 0.3 ns | final top, database with placement parasitics: 2,216.7 ps and 104.3 ps at SS, 2,339.5 ps and 66.1 ps at FF; flat with the sign-off's SPEF: 2,203.6 ps and 124.6 ps at SS, 2,299.3 ps and 87.5 ps at FF (pass) | own check `check-spacing` (ECO on the routed top) |
 | static IR drop at most 3% per rail, both modes | func: bank 0.367% VDD and 0.442% VSS against 0.6% (Rebuild on a new machine), top 1.43% VDD and 1.22% VSS against 1.8% (pass, sign-off, Threshold swaps on the routed levels). Shift: bank 0.055% VDD and 0.063% VSS, top 0.266% VDD and 0.211% VSS (pass, own check, before the swaps) | `signoff run` on each level; own check `flow/checks/ir_shift.tcl` (Rebuild on a new machine; The top on the rebuilt bank) |
 | scan chains within a bank at most 400 flops, balanced within 10% | 12 chains of 352 or 353 flops per bank (final database, Rebuild on a new machine) | own check `check-chains` |
-| scan shift and MBIST pass on the final netlist | scan shift and capture with no unknown flop and the four-state reset pass on both final netlists (bank 8 patterns, 218 s; top with all eight banks, 104 chains, 2 patterns, 708 s; final databases of "Threshold swaps on the routed levels"); the sign-off command's gate-level runs, MBIST among them, pass 24 of 24 on the bank's and the top's synthesised and final netlists | `make gatesim-scan-top gatesim-reset-top gatesim-scan-bank gatesim-reset-bank`; `signoff run` |
-| sign-off of both levels in all three modes | bank SIGNOFF PASS, 27 groups. Top OPEN: 27 groups pass (among them clocks: port skew 61.3 ps against 62.5 at SS; levels; DRC; LVS); slack (hold in capture and shift) and electrical (279 slew pins at SS, 245 at TT, 275 at FF) open | `signoff run signoff/sgf_bank.toml --record` and `signoff run signoff/mesquite_sgf.toml --record` (Threshold swaps on the routed levels) |
+| scan shift and MBIST pass on the final netlist | scan shift and capture with no unknown flop and the four-state reset pass on both final netlists (bank 8 patterns, 218 s, final database of "Threshold swaps on the routed levels"; top with all eight banks, 104 chains, 2 patterns, 512 s, final database of "ECO on the routed top"); the sign-off command's gate-level runs, MBIST among them, pass 24 of 24 on the bank's and the top's synthesised and final netlists | `make gatesim-scan-top gatesim-reset-top gatesim-scan-bank gatesim-reset-bank`; `signoff run` |
+| sign-off of both levels in all three modes | bank SIGNOFF PASS, 27 groups (Threshold swaps on the routed levels). Top OPEN: TOP_GROUPS groups pass (among them electrical with no slew pin, clocks, levels, DRC, LVS, IR); slack open on func setup at SS, -3.1 ps (ECO on the routed top) | `signoff run signoff/sgf_bank.toml --record` and `signoff run signoff/mesquite_sgf.toml --record` |
+| flat timing across the hierarchy, every mode, SS and FF | top after its fifth ECO round, both final netlists with the sign-off's SPEF files: func SS -3.0 ps on the lane-port paths (paths into the banks +10.5 ps, was -61.0 ps); func FF, capture and shift pass | own check `check-flat` (ECO on the routed top) |
 | coverage 90% of lines and branches | bank 100% and 100%, top 99.7% and 99.4% | `signoff run ... --only coverage` |
 | mutants 26 of 30 and 14 of 20 in control logic | top 28 of 30 and 19 of 20, bank 28 of 30 and 19 of 20 | `signoff run ... --only mutants` at each level |
 
@@ -51,9 +52,9 @@ constraints of both levels in `func`, `capture` and `shift`, the frozen RTL
 self-checking testbench with its reference model (twelve runs), the protocol
 models, and the flow of both levels from synthesis to GDS. Both levels have
 been routed to GDS and through every group of the sign-off command; the
-latest figures are in the run record "Threshold swaps on the routed
-levels" (both levels; the earlier passes in "Rebuild on a new machine" and
-"The top on the rebuilt bank"), and in
+latest figures are in the run records "Threshold swaps on the routed
+levels" (the bank) and "ECO on the routed top" (the top; the earlier passes
+in "Rebuild on a new machine" and "The top on the rebuilt bank"), and in
 `runs/signoff.csv`, which `signoff run --record` writes. The project's own
 checks are in place and each was seen failing on a bad input: SLVT share,
 hold buffer area, scan chains and groups, group spacing in shift, flat
@@ -65,33 +66,18 @@ has not been run end to end.
 Open, with the cause of each in the run records and a row each in
 `signoff/pending`:
 
-- The top (run record "Threshold swaps on the routed levels"), full sign-off
-  run: OPEN, 27 groups pass. Open: hold in capture mode, -41.6 ps at FF
-  (22 endpoints: registers of group 0 into banks of other groups, the banks'
-  `rst_n` among them, with all four test clocks pulsed together) and
-  -3.0 ps at SS, and in shift mode, -7.6 ps at FF (18 endpoints, AHB inputs
-  into `mbist_request_reg`) and -3.0 ps at SS. The flow repairs hold in
-  func; a capture-mode hold stage on the global route (68 hold buffers) is
-  in the flow behind `TOP_ROUTE_SOURCE=5_grt_capture`, but its one detailed
-  route was stopped at 14 markers after 2 h 28 min.
-- 279 slew pins at SS on the inputs of repeaters whose nets detour around
-  the banks on M2 and M3; the repair on the placement estimate does not see
-  the detour, and a driver one threshold step faster does not bring them
-  under 0.32 ns. `global_route -resistance_aware` left them on the low
-  layers.
-- The top's hold buffers are 10.10% of its cell area against under 10%,
-  most on the lane ports' inputs. Flat timing misses func setup by 61.0 ps
-  at SS (a top-to-bank path through the bank's input hold buffers) and hold
-  in capture; func at FF passes.
-- An ECO stage on the routed top (run record "ECO on the routed top"):
-  hold cells for the test modes, repeaters at the turns of the scan-in nets
-  that run around the banks, load groups, and hold cells in place of hold
-  buffers. Round 1 closed shift hold and took the hold-buffer share to 9.69%
-  on the stage's count, but its route moved the test clocks' wires ahead of
-  the group multiplexers (capture hold -38.9 ps at FF, sign-off timing run
-  on a copy) and its repeaters, inserted in the wrong order, left 124 slew
-  pins; the route of round 3, which reorders them, was stopped before it ended. The flow's
-  final stays `5_vt` until a round signs off.
+- The top after five ECO rounds on its routed database (run record "ECO on
+  the routed top"), full sign-off run: OPEN, only on func setup at SS,
+  -3.1 ps on 4 of 5,360 endpoints (-6.4 ps in all): lane-port inputs
+  through the bank-index hash into the `head_bank` registers, every data
+  cell SL, the capturing registers on the lane ports' gated head clocks 43
+  to 60 ps before the port budgets' reference register. Threshold swaps and
+  ECO sizing in two rounds left -2.8, -2.8 and -3.1 ps. Flat timing reads
+  the same paths at -3.0 ps; its paths into the banks, -61.0 ps before, now
+  pass (+10.5 ps) with a setup margin at the banks' inputs that covers the
+  views' scalar constraints (`flow/mesquite_sgf/bank_inputs.tcl`).
+- The ECO rounds 1, 2 and 4 ran with earlier versions of the ECO stage than
+  the committed one (stated in the run record).
 - `make signoff` has not been run end to end.
 
 ## Tools
@@ -113,7 +99,7 @@ rumur (Debian package `rumur`).
 | `make sim` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make bank-place`, `make top-place` | synthesis, floorplan and placement of each level into `build/` |
-| `make bank-final`, `make top-final` | clock tree, global and detailed route, fill, final database, netlist and GDS (stages `*-cts`, `*-grt`, `*-route`); the bank's final database comes from threshold swaps (`bank-vt`) on its second ECO round (`bank-eco`, `bank-eco2`; `BANK_FINAL_SOURCE`), the top's from threshold swaps (`top-vt`) on its routed stage; `TOP_FINAL_SOURCE=5_eco3_vt` takes three ECO rounds after it (`top-eco-vt`, `top-eco2-vt`, `top-eco3-vt`; not signed off) |
+| `make bank-final`, `make top-final` | clock tree, global and detailed route, fill, final database, netlist and GDS (stages `*-cts`, `*-grt`, `*-route`); the bank's final database comes from threshold swaps (`bank-vt`) on its second ECO round (`bank-eco`, `bank-eco2`; `BANK_FINAL_SOURCE`), the top's from threshold swaps on the fifth of its ECO rounds on the routed, threshold-swapped stage (`top-vt`, then `top-eco-vt` to `top-eco5-vt`; `TOP_FINAL_SOURCE`, `5_vt` for the stage before any round) |
 | `make bank-abstract` | the bank's LEF and Liberty per corner, the top's views of it |
 | `klayout -zz -rd gds=... -rd out=... -r scripts/gds_picture.py` | a PNG of a GDS in KLayout's layout view |
 
