@@ -282,10 +282,46 @@ Final sign-off and own checks on round 5
 ----------------------------------------
 
 ``signoff run signoff/mesquite_sgf.toml --record -j 12`` on round 5's final
-database (``runs/signoff.csv``): SIGNOFF_VERDICT. The first run on the same
+database (``runs/signoff.csv``): ``SIGNOFF OPEN mesquite_sgf``, 28 groups
+pass, ``slack`` open on the pending row ``mesquite_sgf:slack``. The first run on the same
 database failed ``electrical`` only because the pending row
 ``mesquite_sgf:electrical`` no longer had a miss under it; the row was
 removed and the run repeated.
+
+The tool's group lines of that run:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 25 s
+   PASS  placement    4 of 4 items passed, 27 s
+   PASS  structure    7 of 7 items passed, 35 s
+   PASS  design       14 of 14 items passed, 41 s
+   PASS  equiv        6 of 6 items passed, 72 s
+   PASS  parasitics   3 of 3 items passed, 79 s
+   PASS  electrical   19 of 19 items passed, 81 s
+   OPEN  slack        44 of 45 items passed, 81 s
+   PASS  corners      14 of 14 items passed, 84 s
+   PASS  crossings    9 of 9 items passed, 92 s
+   PASS  grid         7 of 7 items passed, 104 s
+   PASS  macros       7 of 7 items passed, 214 s
+   PASS  bench        20 of 20 items passed, 365 s
+   PASS  clocks       36 of 36 items passed, 408 s
+   PASS  constrained  26 of 26 items passed, 408 s
+   PASS  exceptions   3 of 3 items passed, 408 s
+   PASS  sdc          34 of 34 items passed, 409 s
+   PASS  lvs          7 of 7 items passed, 420 s
+   PASS  power        4 of 4 items passed, 432 s
+   PASS  coverage     3 of 3 items passed, 523 s
+   PASS  routing      6 of 6 items passed, 691 s
+   PASS  gatesim      24 of 24 items passed, 702 s
+   PASS  rtl          6 of 6 items passed, 710 s
+   PASS  ir           2 of 2 items passed, 864 s
+   PASS  mutants      2 of 2 items passed, 1289 s
+   PASS  drc          3 of 3 items passed, 1510 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF OPEN mesquite_sgf (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +337,7 @@ removed and the run repeated.
      - no pin over its slew or capacitance limit (279 slew pins at SS on the
        final before the ECO rounds)
    * - sign-off DRC, LVS, routing, IR, clocks, gatesim, mutants and the rest
-     - pass (27 groups in the first run)
+     - pass (28 groups)
    * - cell area
      - 3,417.7 um2 (3,323.2 before the ECO rounds)
    * - SLVT share (own check)

@@ -38,7 +38,7 @@ The RTL is frozen (specification, RTL freeze).
 | static IR drop at most 3% per rail, both modes | func: bank 0.367% VDD and 0.442% VSS against 0.6% (Rebuild on a new machine), top 1.43% VDD and 1.22% VSS against 1.8% (pass, sign-off, Threshold swaps on the routed levels). Shift: bank 0.055% VDD and 0.063% VSS, top 0.266% VDD and 0.211% VSS (pass, own check, before the swaps) | `signoff run` on each level; own check `flow/checks/ir_shift.tcl` (Rebuild on a new machine; The top on the rebuilt bank) |
 | scan chains within a bank at most 400 flops, balanced within 10% | 12 chains of 352 or 353 flops per bank (final database, Rebuild on a new machine) | own check `check-chains` |
 | scan shift and MBIST pass on the final netlist | scan shift and capture with no unknown flop and the four-state reset pass on both final netlists (bank 8 patterns, 218 s, final database of "Threshold swaps on the routed levels"; top with all eight banks, 104 chains, 2 patterns, 512 s, final database of "ECO on the routed top"); the sign-off command's gate-level runs, MBIST among them, pass 24 of 24 on the bank's and the top's synthesised and final netlists | `make gatesim-scan-top gatesim-reset-top gatesim-scan-bank gatesim-reset-bank`; `signoff run` |
-| sign-off of both levels in all three modes | bank SIGNOFF PASS, 27 groups (Threshold swaps on the routed levels). Top OPEN: TOP_GROUPS groups pass (among them electrical with no slew pin, clocks, levels, DRC, LVS, IR); slack open on func setup at SS, -3.1 ps (ECO on the routed top) | `signoff run signoff/sgf_bank.toml --record` and `signoff run signoff/mesquite_sgf.toml --record` |
+| sign-off of both levels in all three modes | bank SIGNOFF PASS, 27 groups (Threshold swaps on the routed levels). Top OPEN: 28 groups pass (among them electrical with no slew pin, clocks, levels, DRC, LVS, IR); slack open on func setup at SS, -3.1 ps (ECO on the routed top) | `signoff run signoff/sgf_bank.toml --record` and `signoff run signoff/mesquite_sgf.toml --record` |
 | flat timing across the hierarchy, every mode, SS and FF | top after its fifth ECO round, both final netlists with the sign-off's SPEF files: func SS -3.0 ps on the lane-port paths (paths into the banks +10.5 ps, was -61.0 ps); func FF, capture and shift pass | own check `check-flat` (ECO on the routed top) |
 | coverage 90% of lines and branches | bank 100% and 100%, top 99.7% and 99.4% | `signoff run ... --only coverage` |
 | mutants 26 of 30 and 14 of 20 in control logic | top 28 of 30 and 19 of 20, bank 28 of 30 and 19 of 20 | `signoff run ... --only mutants` at each level |
