@@ -170,7 +170,10 @@ proc eco_round {stage fence_margin hold_margin setup_margin clock_slew_ps} {
     read_spef -corner $corner $spef
   }
   repair_electrical -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  # No buffer removal inside the incremental global route: removing a buffer there stopped the
+  # route with GRT-0703 (the top's earlier repeaters in a trial of its third round, and the
+  # bank's first round on a rebuild from a clean checkout, in its first setup pass).
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
