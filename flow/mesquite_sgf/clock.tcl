@@ -17,11 +17,6 @@ set clock_leaf_slew 55
 # registers on port paths clocked later than this after the registers' mean get a buffer of their own
 set port_register_limit 40
 set port_register_buffer BUFx8_ASAP7_75t_L
-# input-capturing registers under this setup slack (ps) at the placement estimate are clocked
-# up to push_target after the registers' mean, where their outgoing paths keep push_out_margin
-set push_slack_limit 20
-set push_target 25
-set push_out_margin 100
 
 # insertion delay of a hardened block's registers behind its clock pin, from its view
 proc view_insertion {view} {
@@ -351,148 +346,6 @@ proc pull_late_port_registers {clock limit_ps buffer_master} {
   return $index
 }
 
-# Registers that capture input-port paths take their budget from the port registers' mean
-# arrival: a register clocked before the mean loses that much of the period. On the fifth ECO
-# round of the earlier top, the last setup misses at SS were lane-port inputs into head_bank
-# registers clocked 43 to 60 ps before the reference, whose data cells were all SL already; on
-# a placed top the clock stage's pull of late leaves had taken those registers from +46.5 to
-# -13.8 ps. Registers that capture input paths with less than limit_ps of setup slack, that
-# launch no output-port path, and whose own outgoing paths keep margin_ps of slack after the
-# move get delay stages ahead of their clock pins, one leaf at a time, until their mean arrival
-# reaches target_ps after the registers' mean (inside sign-off's port window of 5% of the
-# period). Hold repair after the tree pays for the later capture.
-proc push_early_input_registers {clock limit_ps target_ps margin_ps delay_master} {
-  set block [ord::get_db_block]
-  estimate_parasitics -placement
-  set mean [expr {[register_mean_latency $clock ss] * 1e12}]
-  set inputs [get_ports -quiet {lane_* commit_* squash_*} -filter "direction == input"]
-  # registers by timer name: worst input-path slack at ss
-  set worst {}
-  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
-    set slack [get_property $path slack]
-    if {$slack >= $limit_ps} {
-      break
-    }
-    set cell [get_cells -of_objects [get_property $path endpoint]]
-    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-      continue
-    }
-    dict set worst [get_full_name $cell] $slack
-  }
-  set launching {}
-  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path startpoint]
-    if {![get_property $pin is_port]} {
-      dict set launching [get_full_name [get_cells -of_objects $pin]] 1
-    }
-  }
-  # candidates by leaf net
-  set leaves {}
-  dict for {name slack} $worst {
-    if {[dict exists $launching $name]} {
-      continue
-    }
-    set clock_pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock == 1"]
-    if {[llength $clock_pin] != 1} {
-      continue
-    }
-    set out [find_timing_paths -from $clock_pin -group_path_count 1]
-    set out_slack [expr {[llength $out] ? [get_property [lindex $out 0] slack] : 1e6}]
-    set offset [expr {[pin_arrival [get_full_name $clock_pin] $clock ss] * 1e12 - $mean}]
-    if {$offset >= $target_ps - 5.0 || $out_slack - ($target_ps - $offset) < $margin_ps} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $clock_pin]
-    dict lappend leaves [[$iterm getNet] getName] [get_full_name $clock_pin]
-  }
-  puts [format "clock: %d registers capture input paths under %.1f ps of slack; %d on %d leaves to push to %+.1f ps" \
-    [dict size $worst] $limit_ps [llength [concat {*}[dict values $leaves]]] [dict size $leaves] $target_ps]
-  # No register goes later than the latest other register that captures from one of its input
-  # ports, since hold on a port's net is set by its latest capture. (On the placed top of the run
-  # record "Rebuild by make signoff" this bound did not bind: every pushed register had a later
-  # one on its ports.)
-  set moving {}
-  foreach pins [dict values $leaves] {
-    foreach pin $pins {
-      dict set moving [get_full_name [get_cells -of_objects [get_pins $pin]]] 1
-    }
-  }
-  set input_names {}
-  foreach port $inputs {
-    dict set input_names [get_full_name $port] 1
-  }
-  set port_latest {}
-  set cap {}
-  dict for {name slack} $worst {
-    if {![dict exists $moving $name]} {
-      continue
-    }
-    set limit $target_ps
-    foreach from [get_fanin -to [get_pins -of_objects [get_cells $name] -filter "direction == input"] -startpoints_only -flat] {
-      if {![get_property $from is_port] || ![dict exists $input_names [get_full_name $from]]} {
-        continue
-      }
-      set port [get_full_name $from]
-      if {![dict exists $port_latest $port]} {
-        set latest -1e6
-        foreach end [get_fanout -from $from -endpoints_only -flat] {
-          set cell [get_cells -quiet -of_objects $end]
-          if {$cell eq "" || [dict exists $moving [get_full_name $cell]]} {
-            continue
-          }
-          set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
-          if {[llength $clock_pin] != 1 || [catch {set at [pin_arrival [get_full_name $clock_pin] $clock ss]}]} {
-            continue
-          }
-          set latest [expr {max($latest, $at * 1e12 - $mean)}]
-        }
-        dict set port_latest $port $latest
-      }
-      set limit [expr {min($limit, [dict get $port_latest $port])}]
-    }
-    dict set cap $name $limit
-  }
-  set index 0
-  dict for {net_name pins} $leaves {
-    set before [expr {[mean_pin_arrival $pins $clock] - $mean}]
-    set leaf_target $target_ps
-    foreach pin $pins {
-      set leaf_target [expr {min($leaf_target, [dict get $cap [get_full_name [get_cells -of_objects [get_pins $pin]]]])}]
-    }
-    set arrival $before
-    set stage 0
-    # A stage goes in only where a whole stage stays within the target; its delay is taken as
-    # 24 ps until one is measured (two stages took a register from -26.4 to +22.1 ps). Adding
-    # stages until the target was passed took two leaves to +31.1 and +29.5 ps, and the global
-    # route then read -77.4 ps at SS against -72.8 ps without the pushes (lane_req_store[0] into
-    # u_lane_port0.insert_valid_reg, behind hold buffers on the port's net); with this rule,
-    # -56.1 ps (same run record).
-    set step 24.0
-    while {$arrival + $step <= $leaf_target + 2.0 && $stage < 4} {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach pin $pins {
-        lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-      set at [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
-      insert_buffer -buffer_cell $delay_master -load_pins [get_pins $pins] -buffer_name port_clock_push_${index}_$stage \
-        -location $at
-      estimate_parasitics -placement
-      set later [expr {[mean_pin_arrival $pins $clock] - $mean}]
-      set step [expr {$later - $arrival}]
-      set arrival $later
-      incr stage
-    }
-    puts [format "clock: %d input registers on %s from %+.1f to %+.1f ps after %d stages (at most %+.1f ps)" \
-      [llength $pins] $net_name $before $arrival $stage $leaf_target]
-    incr index
-  }
-  return $index
-}
-
 proc get_buffer_masters {} {
   set names {}
   foreach cell [get_lib_cells */BUF*] {
@@ -716,11 +569,6 @@ pull_late_port_registers clk $port_register_limit $port_register_buffer
 join_fences 0.0
 detailed_placement
 
-estimate_parasitics -placement
-push_early_input_registers clk $push_slack_limit $push_target $push_out_margin $delay_buffer
-join_fences 0.0
-detailed_placement
-
 # The port budgets' reference register is picked again on the finished tree, as sign-off picks
 # it: the group alignment, the leaf splits and the port-register pulls above all move the
 # registers' arrivals after the first pick.
@@ -728,15 +576,7 @@ read_constraints
 estimate_parasitics -placement
 report_clock_latency > $reports/4_cts_tree.rpt
 repair_timing -setup -repair_tns 100
-# One call of hold repair can stop with endpoints left (RSZ-0064): on a placed top with the
-# input registers pushed, the first call left 45 endpoints, the worst at -49.0 ps, and a second
-# call repaired them. Calls repeat while hold fails, three at most.
-for {set call 0} {$call < 3} {incr call} {
-  repair_timing -hold -hold_margin $hold_margin
-  if {[sta::worst_slack -min] >= 0.0} {
-    break
-  }
-}
+repair_timing -hold -hold_margin $hold_margin
 join_fences 0.0
 detailed_placement
 check_placement
