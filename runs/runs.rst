@@ -508,3 +508,73 @@ figure.
      - pass (sign-off)
      - 3,417.7
      - ECO on the routed top
+   * - make signoff, ECO round 1
+     - ``sgf_bank``
+     - final, extracted
+     - -33.3
+     - -1,041.3
+     - +11.6 (FF)
+     - -
+     - 0 markers (router)
+     - -
+     - Rebuild by make signoff
+   * - make signoff, ECO round 2
+     - ``sgf_bank``
+     - final, extracted
+     - -6.9
+     - -35.4
+     - +14.1 (FF)
+     - -
+     - 0 markers (router)
+     - -
+     - Rebuild by make signoff
+   * - make signoff, threshold swaps, sign-off
+     - ``sgf_bank``
+     - final, sign-off
+     - +14.0
+     - 0
+     - +14.1 (least)
+     - -
+     - pass (sign-off)
+     - 3,991.5
+     - Rebuild by make signoff
+   * - make signoff, clock tree pushes, clock tree
+     - ``mesquite_sgf``
+     - clock tree
+     - -54.9
+     - -2,376.7
+     - +10.7 (FF)
+     - not run
+     - not run
+     - 3,276.9
+     - Rebuild by make signoff
+   * - make signoff, clock tree pushes, global route
+     - ``mesquite_sgf``
+     - global route
+     - -66.4
+     - -4,981.7
+     - -11.9 (FF)
+     - 0
+     - not run
+     - 3,362.7
+     - Rebuild by make signoff
+   * - rebuilt bank's views, committed clock stage, clock tree
+     - ``mesquite_sgf``
+     - clock tree
+     - -94.5
+     - -3,277.8
+     - +10.7 (FF)
+     - not run
+     - not run
+     - 3,278.5
+     - Rebuild by make signoff
+   * - rebuilt bank's views, committed clock stage, global route
+     - ``mesquite_sgf``
+     - global route
+     - -74.9
+     - -2,252.4
+     - -24.3 (FF)
+     - 0
+     - not run
+     - 3,340.6
+     - Rebuild by make signoff
