@@ -157,6 +157,23 @@ proc eco_test_mode_hold {lists margin} {
   set index [eco_next_hold_index]
   set inserted 0
   dict for {pin corners} $pins {
+    # An output port that meets hold in the test mode and lacks only the margin is left: the
+    # hold cells go ahead of a cell's input pin, and a port's hold comes from its budget (on the
+    # top of the run record "Rebuild by make signoff", ahb_rdata[8] to [15] at +4.0 to +7.8 ps in
+    # capture at FF). A port that misses hold stops the stage.
+    if {[llength [get_ports -quiet $pin]] == 1} {
+      set port_short 0
+      dict for {corner need} $corners {
+        if {$need > [eco_hold_margin $pin $margin]} {
+          set port_short 1
+        }
+      }
+      if {$port_short} {
+        error "eco: test-mode endpoint $pin is a port that misses hold ($corners)"
+      }
+      puts "eco: $pin is a port that needs $corners within the margin, left"
+      continue
+    }
     set sta_pin [eco_get_pin $pin]
     if {[llength $sta_pin] != 1} {
       error "eco: test-mode endpoint $pin matches [llength $sta_pin] pins"
