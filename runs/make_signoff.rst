@@ -66,9 +66,9 @@ The bank
      - -
      - -
      - -
-     -
+     - -
    * - detailed route
-     - about 47 min
+     - 2,018 s
      - -
      - -
      - -
@@ -96,7 +96,7 @@ The bank
      - -
      - -
      - -
-     -
+     - -
 
 The sign-off command on the rebuilt bank (``signoff run
 signoff/sgf_bank.toml -j 10``, 562 s; not ``--record``, so
@@ -217,15 +217,49 @@ The top
 The top's stages of this pass up to the global route took 9 s (floorplan),
 about 4 min (global placement), 44 s (placement), 951 s (clock tree, 3
 threads) and 367 s (global route, 3 threads), the last two in the work tree.
-Its detailed route started at 23:12 on 14 threads (``make top-final``).
+Its detailed route started at 23:12 on 14 threads (``make top-final``) and
+reached 0 markers in its 21st pass (17,698, 5,295, 4,713, 764, 319, 186, 108,
+81, 69, 64, 63, 63, 20 ... 6, 0) after 5,235 s, with no antenna violation and
+a peak of 40.6 GB. Extraction took 13 s and the threshold swaps 535 s:
 
-TOP_ROUTE
+.. list-table::
+   :header-rows: 1
+
+   * - top, extracted, threshold-swapped (``5_vt``)
+     - WNS at SS (ps)
+     - TNS (ps), failing
+     - hold at FF (ps), failing
+     - SLVT
+     - cell area (um2)
+   * - this rebuild
+     - -42.6 (``lane_req_addr[124]`` into ``head_bank[21]_reg``)
+     - -454.0, 30
+     - -6.5, 1
+     - 5.0%
+     - 3,340.6
+   * - the build before it (run record "ECO on the routed top")
+     - -3.8
+     - -
+     - +0.8
+     - -
+     - -
+
+The worst paths are again the lane-port inputs into ``head_bank`` registers;
+the threshold-swap stage's port-window pass left 22 port registers more
+than 45 ps from the mean. The first ECO round then stopped in its repair
+session: the capture-mode hold list named the output port ``ahb_rdata[13]``
+(+4.0 ps at FF, short only of the 8 ps margin), which the stage looked up as
+a cell pin (``eco: test-mode endpoint ahb_rdata[13] matches 0 pins``). An
+output port that meets hold and lacks only the margin is now left, and one
+that misses hold stops the stage (0e99fe1); ``ahb_rdata[8]`` to ``[15]``
+were listed at +4.0 to +7.8 ps. The round started again at 00:58 and was
+running when this record was written.
 
 Not run in this pass
 --------------------
 
-- the top's final database and GDS, its five ECO rounds and the sign-off
-  command on it; the own checks, gate-level simulations and IR checks on the
+- the top's five ECO rounds (the first was running), its final database and
+  GDS and the sign-off command on it; the own checks, gate-level simulations and IR checks on the
   top, and the bank's shift IR check, which takes its feed points from the
   top's final database;
 - ``signoff run --record`` on the rebuilt bank: ``runs/signoff.csv`` still

@@ -578,3 +578,13 @@ figure.
      - not run
      - 3,340.6
      - Rebuild by make signoff
+   * - make signoff rebuild, threshold swaps on the route
+     - ``mesquite_sgf``
+     - detailed route, extracted
+     - -42.6
+     - -454.0
+     - -6.5 (FF)
+     - 0
+     - 0 markers (router)
+     - 3,340.6
+     - Rebuild by make signoff

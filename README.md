@@ -62,7 +62,7 @@ those checks. Its first run from an empty build folder (run record "Rebuild
 by make signoff") stopped in the bank's first ECO round (GRT-0703, since
 mended in `flow/eco.tcl`); its second run rebuilt the bank to GDS and views
 and the sign-off command passed it (SIGNOFF PASS, 28 groups). The top was
-being built again (`make top-final`, detailed route and later stages) when
+being built again (`make top-final`: routed, in its first ECO round) when
 this commit was made, so `make signoff` has not yet completed end to end,
 and the top's figures in the table and in `signoff/pending` are those of the
 build before it (run record "ECO on the routed top", on the earlier bank
@@ -85,10 +85,11 @@ Open, with the cause of each in the run records and a row each in
   -3.0 ps; its paths into the banks, -61.0 ps before, now pass (+10.5 ps)
   with a setup margin at the banks' inputs that covers the views' scalar
   constraints (`flow/mesquite_sgf/bank_inputs.tcl`).
-- The top of the rebuild has not reached its final database or sign-off;
-  its global route read -74.9 ps at SS (111 failing endpoints, 10.34% hold
-  buffers), against -40.0 ps for the build before it, and its five ECO
-  rounds have yet to run.
+- The top of the rebuild has not reached its final database or sign-off:
+  routed to 0 markers, extracted and threshold-swapped it reads -42.6 ps at
+  SS (30 failing endpoints, the lane-port paths) against -3.8 ps for the
+  build before it at the same stage; its first ECO round was running when
+  this commit was made, and four more follow.
 - `make signoff` has not completed end to end (above).
 
 ## Tools
