@@ -29,7 +29,8 @@ Runs of this pass, in order:
 - ``make top-final FLOW_THREADS=14`` from that clock tree and global route
   (copied into the build folder, where make found their inputs unchanged):
   the top's detailed route and the stages after it, still running when this
-  record was written (below);
+  record was written (below; a start on 10 threads was stopped after a
+  minute to give the route 14);
 - the bank's own checks (``check-slvt``, ``check-hold``, ``check-chains``),
   its gate-level scan and reset simulations and its shift IR check on the
   rebuilt final database, beside the top's stages.
@@ -40,9 +41,10 @@ The bank's first ECO round
 The first run stopped in the bank's first ECO round, in the first pass of
 setup repair, with GRT-0703 (no segment of the routing connects to the pin
 position): the round repairs inside ``global_route -start_incremental``, and
-the first move of ``repair_timing`` removes buffers, which the incremental
-global route does not follow (the same error stopped a trial of the top's
-third round that removed repeaters; run record "ECO on the routed top").
+the first move of ``repair_timing`` removes buffers. The same error had
+stopped a trial of the top's third round that removed repeaters (run record
+"ECO on the routed top"), and with buffer removal skipped this round passed,
+so the removal is taken as the cause; the router's code was not read.
 The earlier bank builds had passed this stage, with other routes. Setup
 repair in the ECO rounds now skips buffer removal
 (``repair_timing -skip_buffer_removal`` in ``flow/eco.tcl``); the same round
