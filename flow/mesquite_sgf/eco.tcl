@@ -178,21 +178,33 @@ proc eco_test_mode_hold {lists margin} {
     if {[llength $sta_pin] != 1} {
       error "eco: test-mode endpoint $pin matches [llength $sta_pin] pins"
     }
-    set before {}
-    foreach corner {ss ff} {
-      dict set before $corner [eco_pin_slack $sta_pin min $corner]
-      if {[dict get $before $corner] eq ""} {
-        error "eco: $pin has no hold path in func, so the delay of its hold cells cannot be read"
-      }
-    }
-    # an endpoint that meets hold in the test mode and lacks only the margin is left where its
-    # setup has no room for the fastest buffer (about 15 ps at ss)
     set violating 0
     dict for {corner need} $corners {
       if {$need > [eco_hold_margin $pin $margin]} {
         set violating 1
       }
     }
+    # The delay of the hold cells is read on the pin's func hold paths. One with none is left
+    # where it meets hold in the test mode and lacks only the margin (on the rebuilt top of the
+    # run record "Rebuild by make signoff", bank_rst_n[3]_reg/SI at +7.4 ps in capture and shift
+    # at FF), and stops the stage where it misses hold.
+    set before {}
+    set unread 0
+    foreach corner {ss ff} {
+      dict set before $corner [eco_pin_slack $sta_pin min $corner]
+      if {[dict get $before $corner] eq ""} {
+        set unread 1
+      }
+    }
+    if {$unread && $violating} {
+      error "eco: $pin has no hold path in func, so the delay of its hold cells cannot be read"
+    }
+    if {$unread} {
+      puts "eco: $pin has no hold path in func and needs $corners within the margin, left"
+      continue
+    }
+    # an endpoint that meets hold in the test mode and lacks only the margin is left where its
+    # setup has no room for the fastest buffer (about 15 ps at ss)
     set setup [eco_pin_slack $sta_pin max ss]
     if {!$violating && $setup ne "" && $setup < $::setup_margin + 15.0} {
       puts [format "eco: %s needed %s within the margin, left: func setup %.1f" $pin $corners $setup]
