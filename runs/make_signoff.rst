@@ -28,9 +28,9 @@ Runs of this pass, in order:
   routes, and the clock-stage change taken back (cf6490b);
 - ``make top-final FLOW_THREADS=14`` from that clock tree and global route
   (copied into the build folder, where make found their inputs unchanged):
-  the top's detailed route and the stages after it, still running when this
-  record was written (below; a start on 10 threads was stopped after a
-  minute to give the route 14);
+  the top's detailed route, extraction and threshold swaps, and its first
+  ECO round, which stopped three times (below; a start on 10 threads was
+  stopped after a minute to give the route 14);
 - the bank's own checks (``check-slvt``, ``check-hold``, ``check-chains``),
   its gate-level scan and reset simulations and its shift IR check on the
   rebuilt final database, beside the top's stages.
@@ -258,14 +258,20 @@ were listed at +4.0 to +7.8 ps. Started again, the round stopped on
 ``bank_rst_n[3]_reg/SI`` (+7.4 ps at FF in capture and shift, again short
 only of the margin), which has no hold path in func, where the stage reads
 the delay of its hold cells. Such an endpoint is now left where it meets
-hold, and stops the stage where it misses (7492d71). The round started a
-third time at 00:56 and was running when this record was written.
+hold, and stops the stage where it misses (7492d71). Started a third time,
+the round passed its test-mode hold cells and the repeaters' turns and
+stopped in its slew repair, on the load groups of ``net9526`` (35 loads in
+3 groups): ``invalid command name "NULL"`` in ``flow/mesquite_sgf/eco.tcl``,
+a database object that the stage did not find. Its cause was not looked
+into; the first round, and with it the top's final database, is where the
+next run starts.
 
 Not run in this pass
 --------------------
 
-- the top's five ECO rounds (the first was running), its final database and
-  GDS and the sign-off command on it; the own checks, gate-level simulations and IR checks on the
+- the top's five ECO rounds (the first stopped three times, the third time
+  on an unresolved fault), its final database and GDS and the sign-off
+  command on it; the own checks, gate-level simulations and IR checks on the
   top, and the bank's shift IR check, which takes its feed points from the
   top's final database;
 - ``signoff run --record`` on the rebuilt bank: ``runs/signoff.csv`` still

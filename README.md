@@ -62,8 +62,8 @@ those checks. Its first run from an empty build folder (run record "Rebuild
 by make signoff") stopped in the bank's first ECO round (GRT-0703, since
 mended in `flow/eco.tcl`); its second run rebuilt the bank to GDS and views
 and the sign-off command passed it (SIGNOFF PASS, 28 groups). The top was
-being built again (`make top-final`: routed, in its first ECO round) when
-this commit was made, so `make signoff` has not yet completed end to end,
+built again up to its route and threshold swaps (`make top-final`); its
+first ECO round stopped (below), so `make signoff` has not yet completed end to end,
 and the top's figures in the table and in `signoff/pending` are those of the
 build before it (run record "ECO on the routed top", on the earlier bank
 and with earlier versions of the ECO stage in rounds 1, 2 and 4).
@@ -88,8 +88,11 @@ Open, with the cause of each in the run records and a row each in
 - The top of the rebuild has not reached its final database or sign-off:
   routed to 0 markers, extracted and threshold-swapped it reads -42.6 ps at
   SS (30 failing endpoints, the lane-port paths) against -3.8 ps for the
-  build before it at the same stage; its first ECO round was running when
-  this commit was made, and four more follow.
+  build before it at the same stage. Its first ECO round stopped three
+  times: twice on test-mode hold endpoints that the stage could not handle
+  (an output port, a pin with no func hold path; both mended), then in the
+  slew repair's load groups (`invalid command name "NULL"`, not yet looked
+  into). Five rounds are to run.
 - `make signoff` has not completed end to end (above).
 
 ## Tools
