@@ -65,6 +65,23 @@ proc eco_um {dbu_value} {
   return [expr {double($dbu_value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
 
+# The timer's net of a name from a report. An internal net whose name holds brackets is stored
+# escaped (bank_req_age\[0\]), and a port's net is a bus bit (ahb_rdata[16]): the escaped
+# pattern finds the first kind and the plain name the second. The database's findNet takes
+# neither from the report's name; it gave NULL on one of the rebuilt top's slew nets, and the
+# stage stopped with 'invalid command name "NULL"'. A name that matches no net or several stops
+# the stage.
+proc eco_net {net_name} {
+  set found [get_nets -quiet [vt_escape $net_name]]
+  if {[llength $found] != 1} {
+    set found [get_nets -quiet $net_name]
+  }
+  if {[llength $found] != 1} {
+    error "eco: net name $net_name matches [llength $found] nets"
+  }
+  return $found
+}
+
 # the centre of an instance's pin in um, or of the instance where the pin has no shape
 proc eco_iterm_point {iterm} {
   set inst [$iterm getInst]
@@ -374,7 +391,7 @@ proc eco_corner_repeaters {driver load rows index_name} {
 # A two-pin net whose pins lie in one bank row more than a bank apart gets corner repeaters.
 proc eco_strip_repeaters {net_name rows index_name} {
   upvar $index_name index
-  set net [[ord::get_db_block] findNet $net_name]
+  set net [sta::sta_to_db_net [eco_net $net_name]]
   set driver ""
   set loads {}
   foreach iterm [$net getITerms] {
@@ -488,7 +505,7 @@ proc eco_slew_nets {} {
 # whether any pin of a net is over its slew limit
 proc eco_net_over_slew {net_name} {
   set violators [vt_slew_violators]
-  foreach pin [get_pins -of_objects [get_nets [vt_escape $net_name]]] {
+  foreach pin [get_pins -of_objects [eco_net $net_name]] {
     if {[get_full_name $pin] in $violators} {
       return 1
     }
@@ -514,7 +531,7 @@ proc eco_net_max_slew {net} {
 proc eco_split_loads {net_name index_name} {
   upvar $index_name index
   global split_group split_cell
-  set net [get_nets [vt_escape $net_name]]
+  set net [eco_net $net_name]
   set loads {}
   set xs {}
   set ys {}
@@ -556,7 +573,7 @@ proc eco_split_loads {net_name index_name} {
 # Multi-pin nets: the driver takes the next larger cell of its kind and threshold (the name's
 # drive strength), up to three steps, while a pin of the net is over its slew limit.
 proc eco_upsize_driver {net_name} {
-  set net [get_nets [vt_escape $net_name]]
+  set net [eco_net $net_name]
   set driver ""
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
     set driver [get_cells -of_objects $pin]
@@ -847,7 +864,7 @@ set upsized 0
 set split 0
 dict for {net_name pins} $slew_nets {
   set on_moved 0
-  foreach pin [get_pins -of_objects [get_nets [vt_escape $net_name]]] {
+  foreach pin [get_pins -of_objects [eco_net $net_name]] {
     if {[get_full_name [get_cells -of_objects $pin]] in $moved} {
       set on_moved 1
     }
