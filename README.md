@@ -114,7 +114,7 @@ rumur (Debian package `rumur`).
 | `make sim` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make bank-place`, `make top-place` | synthesis, floorplan and placement of each level into `build/` |
-| `make bank-final`, `make top-final` | clock tree, global and detailed route, fill, final database, netlist and GDS (stages `*-cts`, `*-grt`, `*-route`); the bank's final database comes from threshold swaps (`bank-vt`) on its second ECO round (`bank-eco`, `bank-eco2`; `BANK_FINAL_SOURCE`), the top's from threshold swaps on the fifth of its ECO rounds on the routed, threshold-swapped stage (`top-vt`, then `top-eco-vt` to `top-eco5-vt`; `TOP_FINAL_SOURCE`, `5_vt` for the stage before any round) |
+| `make bank-final`, `make top-final` | clock tree, global and detailed route, fill, final database, netlist and GDS (stages `*-cts`, `*-grt`, `*-route`); the bank's final database comes from threshold swaps (`bank-vt`) on its second ECO round (`bank-eco`, `bank-eco2`; `BANK_FINAL_SOURCE`), the top's from threshold swaps on the second of its ECO rounds on the routed, threshold-swapped stage, with useful-skew clock pushes between the two (`top-vt`, `top-eco-vt`, `top-push-vt`, `top-eco2-vt`; `TOP_FINAL_SOURCE`, `5_vt` for the stage before any round) |
 | `make bank-abstract` | the bank's LEF and Liberty per corner, the top's views of it |
 | `klayout -zz -rd gds=... -rd out=... -r scripts/gds_picture.py` | a PNG of a GDS in KLayout's layout view |
 
