@@ -588,3 +588,23 @@ figure.
      - 0 markers (router)
      - 3,340.6
      - Rebuild by make signoff
+   * - make signoff rebuild, first ECO round, threshold swaps
+     - ``mesquite_sgf``
+     - ECO route, extracted
+     - -22.3
+     - -50.9
+     - +3.2 (FF)
+     - 0
+     - 0 violations (router)
+     - 3,367.0
+     - Rebuild by make signoff
+   * - make signoff rebuild, clock pushes, threshold swaps
+     - ``mesquite_sgf``
+     - ECO route, extracted
+     - +7.3
+     - 0.0
+     - +4.9 (FF)
+     - 0
+     - 0 violations (router)
+     - 3,369.1
+     - Rebuild by make signoff
