@@ -41,6 +41,15 @@ module cell_models_tb;
   ICGx1_ASAP7_75t_R u_gate (.CLK(clock), .ENA(gate_enable), .SE(gate_test), .GCLK(gated_clock));
   integer gated_edges;
   always @(posedge gated_clock) gated_edges = gated_edges + 1;
+  // the other threshold flavours, which the final netlists can hold
+  wire gated_clock_l;
+  wire gated_clock_sl;
+  ICGx1_ASAP7_75t_L u_gate_l (.CLK(clock), .ENA(gate_enable), .SE(gate_test), .GCLK(gated_clock_l));
+  ICGx1_ASAP7_75t_SL u_gate_sl (.CLK(clock), .ENA(gate_enable), .SE(gate_test), .GCLK(gated_clock_sl));
+  integer gated_edges_l;
+  integer gated_edges_sl;
+  always @(posedge gated_clock_l) gated_edges_l = gated_edges_l + 1;
+  always @(posedge gated_clock_sl) gated_edges_sl = gated_edges_sl + 1;
 
   task check_bit(input actual, input wanted, input [8*48-1:0] what);
     begin
@@ -54,6 +63,8 @@ module cell_models_tb;
   initial begin
     failures = 0;
     gated_edges = 0;
+    gated_edges_l = 0;
+    gated_edges_sl = 0;
     clock = 1'b0;
     scan_enable = 1'b1;
     scan_data = 1'b0;
@@ -100,6 +111,10 @@ module cell_models_tb;
     #5 clock = 1'b0;
     if (gated_edges !== 2) begin
       $display("FAIL ICGx1 passed %0d edges, expected 2", gated_edges);
+      failures = failures + 1;
+    end
+    if (gated_edges_l !== 2 || gated_edges_sl !== 2) begin
+      $display("FAIL ICGx1 L and SL passed %0d and %0d edges, expected 2", gated_edges_l, gated_edges_sl);
       failures = failures + 1;
     end
 
