@@ -34,6 +34,11 @@ Runs of this pass, in order:
 - the bank's own checks (``check-slvt``, ``check-hold``, ``check-chains``),
   its gate-level scan and reset simulations and its shift IR check on the
   rebuilt final database, beside the top's stages.
+- in a later run of the flow: the first round again with the mended name
+  lookup (48137b6), the clock pushes (bcd28db) and a second round
+  (``make top-final FLOW_THREADS=14``), the top's final database and GDS,
+  the sign-off command on both levels with ``--record``, the own checks,
+  the top's gate-level simulations and the IR checks of both levels (below).
 
 The bank's first ECO round
 --------------------------
@@ -262,18 +267,236 @@ hold, and stops the stage where it misses (7492d71). Started a third time,
 the round passed its test-mode hold cells and the repeaters' turns and
 stopped in its slew repair, on the load groups of ``net9526`` (35 loads in
 3 groups): ``invalid command name "NULL"`` in ``flow/mesquite_sgf/eco.tcl``,
-a database object that the stage did not find. Its cause was not looked
-into; the first round, and with it the top's final database, is where the
-next run starts.
+a database object that the stage did not find; its cause and the rounds
+that followed are below.
+
+The top's ECO rounds and clock pushes
+-------------------------------------
+
+The third stop of the first round was a name lookup: the slew repair took
+each net's name from the timer and looked it up in the database with
+``findNet``, which stores an internal net whose name holds brackets escaped
+(``bank_req_age\[0\]``) and so returned ``NULL`` for the unescaped name; a
+probe of the rebuilt top's ``5_vt`` found 2,089 of 24,727 net names that
+``findNet`` does not take. The stage now finds each net in the timer (the
+escaped pattern, then the plain bus-bit name, which a port's net has; the
+probe resolved all 24,727 names to exactly one net each) and goes to the
+database from there; a name that matches no net or several stops the stage
+(48137b6).
+
+``make top-final FLOW_THREADS=14`` then ran the first round from the
+threshold-swapped route. Its repair session (172 s) added the test-mode hold
+cells, 122 strip repeaters, 74 load-group buffers and 3 driver steps on the
+83 nets over their slew limit (1 slew pin left on the estimate), and sized
+112 cells on setup, which took the estimate from -37.9 ps to -24.2 ps at
+SS. 38 endpoints were left with no cell of their path gaining by a size,
+the worst ``head_bank[21]_reg/D`` (-23.9 ps) and ``head_bank[3]_reg/D``
+(-16.5 ps). Its route of the changed nets reached 0 violations in 3,956 s
+(one violation stayed through some twenty passes before it cleared), and
+the extraction and threshold swaps read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, threshold-swapped
+     - WNS at SS (ps)
+     - TNS (ps), failing
+     - hold at SS, FF (ps)
+     - SLVT
+     - cell area (um2)
+   * - before the first round (``5_vt``)
+     - -42.6
+     - -454.0, 30
+     - -, -6.5
+     - 5.0%
+     - 3,340.6
+   * - after the first round (``5_eco_vt``)
+     - -22.3 (``lane_req_addr[124]`` into ``head_bank[21]_reg``)
+     - -50.9, 5
+     - +9.1, +3.2
+     - 5.8%
+     - 3,367.0
+
+Every failing endpoint captured a lane-port input in a ``head_bank``
+register. A probe of ``5_vt`` read, for the 32 ``head_bank`` and 32
+``tail_bank`` registers, their clock arrival at SS, their setup and hold at
+D, and the worst setup of the paths that they launch: the failing registers
+had 140 ps or more of setup on their own outgoing paths, and most of them
+over 60 ps of hold at D, so that a later clock costs them nothing. The
+input's budget starts from the late arrival of the port budgets' reference
+register (700.6 ps at SS on ``head_bank[21]_reg``'s worst path, with the 5%
+late derate) and its capture from the early arrival of the register's own
+clock (589.1 ps, with the 5% early derate). In the mean of early and late
+arrivals that register was only 17.3 ps before the registers' mean (633.1
+against 650.4 ps at SS, a probe of ``5_vt``); the derates take the rest of
+the 111.5 ps.
+
+The clock pushes
+~~~~~~~~~~~~~~~~
+
+``flow/mesquite_sgf/eco_push.tcl`` (bcd28db), a stage of its own between
+the first ECO round and a second: each register that captures an
+input-port path under 10 ps of setup at SS gets delay stages
+(``BUFx4_ASAP7_75t_L``) ahead of its clock pin, a pass at a time, each pass
+measured on the extraction of the kept wires and the placement estimate of
+the changed nets. A stage comes out again where the register's outgoing
+paths fall under 40 ps of setup, a data pin other than the scan input under
+15 ps of func hold, or its clock more than 40 ps after the port registers'
+mean at either corner (sign-off allows 62.5 ps). The scan inputs of pushed
+registers then get hold cells for what the push took. Unlike the clock-stage
+attempt that was taken back, it moves only the registers that the routed
+top still misses, after placement repair, and routes only the changed nets.
+Three dry runs on ``5_vt`` (``FLOW_ECO_DRY``) were stopped by hand. The
+second listed, before any stage, 15 of its 39 registers as held back by
+the func hold of their scan inputs (4.5 to 14.4 ps at FF, from the chain's
+previous flop), among them ``head_bank[3]_reg`` (-28.8 ps of setup), which
+led to the hold cells ahead of scan inputs. The stage's first run on
+``5_eco_vt`` then stopped on a database lookup of a new buffer by its given
+name, which ``insert_buffer`` makes unique (``eco_clock_push0`` became
+``eco_clock_push020859`` in a probe); the stage now takes the buffer from
+the clock pin's new net.
+
+On ``5_eco_vt`` (``5_push_pushes.rpt``, repair session 208 s): 19
+registers under the limit, 12 pushed with 13 stages (one stage of each of
+the two later passes came out again), 14 hold cells ahead of 8 scan inputs.
+The estimate went from -22.4 ps to -0.6 ps at SS; the one failing endpoint
+left, ``head_bank[17]_reg`` (-0.6 ps), already clocked 47.9 ps after the
+mean, was not pushed, nor were five others in the same place (+42.5 to
++48.7 ps) and ``head_bank[18]_reg``, whose D pin has 13.1 ps of hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - setup at SS before, after (ps)
+     - stages
+     - scan input hold, hold cells, after (ps)
+   * - ``head_bank[21]_reg``
+     - -22.4, +22.9
+     - 2
+     - -37.4, 4, +38.0
+   * - ``head_bank[3]_reg``
+     - -18.8, +3.4 (a second stage came out: +57.6 ps after the mean)
+     - 1
+     - +11.4, 1, +27.7
+   * - ``head_bank[6]_reg``
+     - -5.1, +17.7
+     - 1
+     - -
+   * - ``head_bank[4]_reg``
+     - -4.1, +18.8
+     - 1
+     - +8.6, 1, +25.1
+   * - ``head_bank[7]_reg``, ``[12]``, ``[5]``, ``[13]``
+     - +2.3 to +6.0, +24.1 to +29.0
+     - 1 each
+     - -10.4 to +9.2, 1 to 3, +24.2 to +28.1
+   * - ``tail_bank[26]_reg``, ``[25]``, ``[27]``, ``head_age[7]_reg``
+     - +6.6 to +8.6, +27.8 to +30.4
+     - 1 each
+     - one, +8.2, 1, +23.9
+
+The push stage's route of the changed nets reached 0 violations in 3,318 s,
+and its extraction and threshold swaps (``5_push_vt``) read +7.3 ps at SS
+with no failing endpoint, hold +9.7 ps at SS and +4.9 ps at FF, SLVT 5.7%,
+cell area 3,369.1 um2.
+
+The second round, from ``5_push_vt`` (repair session 102 s): 79 hold cells
+on 90 test-mode endpoints (one, ``bank_rst_n[3]_reg/SI``, left at 0.28 ps
+short of the margin with no func hold path), 2 strip repeaters and 1 driver
+step on the 3 nets over their slew limit (1 pin left on the estimate), 3
+driver steps on bank inputs (38 inputs left under their margin); the
+estimate read +8.3 ps at SS, hold +12.6 ps at SS and +5.7 ps at FF. Its
+route reached 0 violations in 2,979 s; extracted and threshold-swapped
+(``5_eco2_vt``): +6.5 ps at SS, no failing endpoint, hold +12.1 ps at SS and
++5.7 ps at FF, SLVT 5.7%, cell area 3,370.9 um2. The make that ran these
+stages still held the earlier list of rounds; it was stopped at the start
+of a third round, which the committed flow no longer has (4bc8ba2), and ``make top-final`` then wrote the final database (13
+s) and GDS (14 s) from ``5_eco2_vt``.
+
+.. image:: mesquite_sgf_rebuilt_gds.png
+   :width: 600
+
+The sign-off command on the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mesquite_sgf.toml --record -j 8`` on that final
+database (2,261 s): ``SIGNOFF FAIL mesquite_sgf (not signed off): 26 passed;
+failed: slack, clocks, electrical``. Figures: cell area 3,370.9 um2, wire
+length 726,634 um, power 419.4 mW, 17,620 timed endpoints.
+
+- slack: every item passes in every mode and corner: func setup +4.8 ps at
+  SS (``lane_req_data[101]`` into ``head_data[101]_reg``, a register already
+  42.5 ps after the mean, which the push stage left), +97.9 ps at TT,
+  +144.6 ps at FF; hold at least +5.7 ps on registers (FF) and +1.8 ps on
+  the output ``ahb_rdata[8]`` in capture and shift at FF; capture and shift
+  setup 0 ps at the scan inputs into the lockup latches. The group failed
+  only because its pending row ``mesquite_sgf:slack`` no longer covered a
+  failure ("remove the row"); the row is removed.
+- clocks: port skew in func at SS 71.8 ps at ``head_age[25]_reg/CLK`` (723.8
+  ps against a mean of 652.1 ps), 16 of 1,529 port registers over 62.5 ps,
+  all late and none of them moved by the pushes (the pushed ones read
+  +19.5 to +36.9 ps from the mean of the clock sinks' arrivals); clock-pin
+  slew at TT 62.0 ps at ``tail_slot[4]_reg/CLK`` against 60 ps, 4 of 1,822
+  pins, in every mode. The rebuilt tree had left 22 port registers outside
+  45 ps of the mean at ``5_vt``, and the threshold-swap stage's port-window
+  pass kept no swap in any round.
+- electrical: one pin over the 0.32 ns slew limit at SS in every mode,
+  ``_11981_/Y`` at 0.338 ns, which the second round's slew repair left over
+  on its own estimate as well.
+- Passed, among the 26: drc (2,256 s), lvs, routing, ir, power, gatesim (24
+  of 24), mutants, coverage, bench, equiv, crossings, corners, parasitics,
+  levels and goals.
+
+Both failures stand in ``signoff/pending`` rows. A run of the three groups
+alone (``--only slack,clocks,electrical``) with those rows read them as
+open and slack as passed.
+
+Own checks and simulations on the final databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make -j3 own-checks`` (466 s): every check passes but flat timing in
+  func at SS. SLVT: top 5.74% (1,367 of 23,804), bank 1.84%. Hold buffers:
+  top 9.73% (328.0 of 3,370.9 um2, 4,975 buffers), bank 2.74%. Chains: bank
+  12 of 352 or 353 flops; top 104 chains (215 to 353 flops, 96 with lockup
+  latches). Group spacing in shift, least spacing and tree spread: database
+  2,182.9 ps and 56.9 ps at SS, 2,311.8 ps and 30.1 ps at FF; flat 2,227.7
+  ps and 149.3 ps at SS, 2,302.1 ps and 119.9 ps at FF.
+- Flat timing (``check-flat``): func SS setup -36.8 ps, on paths from the
+  top's ``head_wait`` registers into ``u_bank7``'s registers
+  (``head_wait[0]_reg`` into ``u_bank7/r2_waited_reg``, launch clock 761.3
+  ps, capture 586.9 ps inside the bank), which the bank's views pass at the
+  top; hold +12.1 ps. Func FF (+144.4 ps, hold +5.7 ps), capture and shift
+  (hold at least +1.8 ps) pass. The earlier top read -3.0 ps with +10.5 ps
+  into the banks.
+- Gate-level: the top's scan simulation first stopped at compile on
+  ``ICGx1_ASAP7_75t_L``, a clock gate that the threshold swaps had put into
+  the final netlist, which the project's cell models had only in its R
+  flavour; with L and SL models added and the cell bench checking them
+  (it failed on a copy whose SL gate passed every edge), the scan run
+  passed (104 of 104 chains, 2 patterns, no unknown flop after capture,
+  503 s) and the four-state reset run passed (41 s).
+- IR (``make check-ir-shift-bank check-ir-shift-top ir-maps``, 1,232 s):
+  shift, bank 0.055% VDD and 0.063% VSS against 0.6%, top 0.260% and 0.211%
+  against 1.8%; func, bank 0.376% and 0.440%, top 1.529% and 1.242%. All
+  pass; the bank's shift check ran on the top's final database for the
+  first time in this pass.
+- ``signoff run signoff/sgf_bank.toml --record -j 2`` on the unchanged bank
+  (2,740 s, beside the top's stages): SIGNOFF PASS, 27 groups pass, setup
+  +14.0 ps, hold +14.1 ps; ``runs/signoff.csv`` now holds both levels'
+  recorded runs of this pass.
+
+``make signoff`` as one command has still not run end to end: its steps
+ran as the separate commands above, the bank's over the previous run of the
+flow and the top's in this one, with the flow's code changing between them
+(48137b6, bcd28db, 4bc8ba2, a6cbdc8).
 
 Not run in this pass
 --------------------
 
-- the top's five ECO rounds (the first stopped three times, the third time
-  on an unresolved fault), its final database and GDS and the sign-off
-  command on it; the own checks, gate-level simulations and IR checks on the
-  top, and the bank's shift IR check, which takes its feed points from the
-  top's final database;
-- ``signoff run --record`` on the rebuilt bank: ``runs/signoff.csv`` still
-  holds the lines of the earlier bank's recorded run;
-- a second run of either version of the clock-stage change, and its route.
+- ``make signoff`` as one command, end to end (above);
+- a second run of either version of the clock-stage change, and its route;
+- a repair of the routed top's clock tree for the port window and the
+  clock-pin slew at TT, and of its one slew pin (``signoff/pending``);
+- a second run of the push stage or of the rounds after it: one run of each
+  stands behind the figures above.

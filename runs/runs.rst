@@ -608,3 +608,23 @@ figure.
      - 0 violations (router)
      - 3,369.1
      - Rebuild by make signoff
+   * - make signoff rebuild, second ECO round, threshold swaps
+     - ``mesquite_sgf``
+     - ECO route, extracted
+     - +6.5
+     - 0.0
+     - +5.7 (FF)
+     - 0
+     - 0 violations (router)
+     - 3,370.9
+     - Rebuild by make signoff
+   * - make signoff rebuild, final database, ``signoff run --record``
+     - ``mesquite_sgf``
+     - sign-off (FAIL: clocks, electrical)
+     - +4.8
+     - 0.0
+     - +1.8
+     - 0
+     - pass (signoff drc)
+     - 3,370.9
+     - Rebuild by make signoff

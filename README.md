@@ -12,15 +12,20 @@ and the scan clocking of four staggered groups.
 
 ![placement of the top level](runs/mesquite_sgf_place.png)
 
-The design is not signed off at the top. Both levels have been routed to
-GDS and through every group of the sign-off command in all three modes. The
-bank, rebuilt with two ECO rounds (run record "Rebuild on a new machine")
-and finished with threshold swaps on its routed database (run record
-"Threshold swaps on the routed levels"), is signed off: `SIGNOFF PASS
-sgf_bank`, 27 groups. The top, after five ECO rounds on its routed database
-(run record "ECO on the routed top"), is OPEN on one item: func setup at SS
-misses by 3.1 ps on 4 lane-port input paths (`signoff/pending`); hold in
-every mode and corner, slew, clocks, levels, DRC, LVS, routing and IR pass.
+The design is not signed off at the top. Both levels have been rebuilt from
+an empty build folder by the steps of `make signoff` and run through every
+group of the sign-off command in all three modes (run record "Rebuild by
+make signoff"). The bank is signed off: `SIGNOFF PASS sgf_bank`, 27 groups
+(`--record`). The top, after an ECO round on its routed database,
+useful-skew delay stages on the clocks of the registers that still missed
+on lane-port inputs, and a second round, meets setup and hold in every mode
+and corner (func setup +4.8 ps at SS, hold +1.8 ps at the least); its run
+ended `SIGNOFF FAIL` on clocks (port skew 71.8 ps against 62.5 ps on 16
+port registers, clock-pin slew 62.0 ps against 60 ps at TT on 4 pins),
+electrical (one pin at 338 ps against 320 ps) and a pending row for slack
+that no longer covered a failure. Those two items now stand in
+`signoff/pending`, and the slack row is removed. DRC, LVS, routing, IR,
+levels and the gate-level runs pass.
 The RTL is frozen (specification, RTL freeze).
 
 ## Targets and results
@@ -28,18 +33,18 @@ The RTL is frozen (specification, RTL freeze).
 | target (the specification's) | measured | run |
 |---|---|---|
 | core clock 800 MHz at SS, placed WNS within 5% of the period | bank +0.5 ps, top +0.2 ps (estimated parasitics, ideal clocks) | Routed pass of both levels |
-| setup and hold in every mode at SS and FF (signed off) | not signed off at the top. Bank, rebuilt by `make signoff`: met in every mode and corner (setup +14.0 ps, hold +14.1 ps the least; SIGNOFF PASS; was +10.5 and +14.5 ps). Top, in the build before that rebuild: hold met in func, capture and shift at every corner (least +8.2 ps); func setup -3.1 ps at SS on 4 of 5,360 endpoints (`lane_req_addr[124]` into `head_bank[21]_reg`), missed after three attempts; a fourth, in the clock stage, was judged at the global route and taken back (Rebuild by make signoff) | `signoff run` on the bank (Rebuild by make signoff) and on the top (ECO on the routed top) |
+| setup and hold in every mode at SS and FF (signed off) | met at both levels in every mode and corner. Bank: setup +14.0 ps, hold +14.1 ps the least (SIGNOFF PASS). Top: func setup +4.8 ps at SS (`lane_req_data[101]` into `head_data[101]_reg`), +144.6 ps at FF; hold +5.7 ps on registers and +1.8 ps on the output `ahb_rdata[8]` (capture and shift, FF); the top is not signed off, on clocks and electrical (below). The earlier top ended at -3.1 ps after three attempts on the lane-port paths; the rebuilt one started its ECO rounds at -42.6 ps, and useful-skew delay stages ahead of the clocks of 12 registers (a fifth attempt, `flow/mesquite_sgf/eco_push.tcl`) took the first round's -22.3 ps to +7.3 ps | `signoff run ... --record` on each level (Rebuild by make signoff) |
 | lookup to result at most 8 core cycles | 7 cycles | bench run `test=workload` (`FIGURE lookup_latency 7`) |
 | 64-element gather spread over the banks in 16 cycles | 16 cycles | bench run `test=workload` (`FIGURE gather_cycles 16`) |
 | about 173,000 placed cells, 64 SRAM macros | 181,687 placed (8 x 20,506 + 17,639), 64 macros; 218,275 routed (8 x 24,454 + 22,643) | Routed pass of both levels; Extracted views and the top's route |
-| SLVT at most 35% of cells | bank 1.84% (Rebuild by make signoff), top 6.80% (ECO on the routed top) | own check `check-slvt` |
-| hold buffers under 10% of cell area | bank 2.74%, 109.2 of 3,991.5 um2 (Rebuild by make signoff); top 9.59%, 327.8 of 3,417.7 um2 (ECO on the routed top; was 10.10%) | own check `check-hold` |
-| shift groups at least 2 ns apart, trees within 0.3 ns | final top, database with placement parasitics: 2,216.7 ps and 104.3 ps at SS, 2,339.5 ps and 66.1 ps at FF; flat with the sign-off's SPEF: 2,203.6 ps and 124.6 ps at SS, 2,299.3 ps and 87.5 ps at FF (pass) | own check `check-spacing` (ECO on the routed top) |
-| static IR drop at most 3% per rail, both modes | func: bank 0.367% VDD and 0.442% VSS against 0.6% (Rebuild on a new machine), top 1.43% VDD and 1.22% VSS against 1.8% (pass, sign-off, Threshold swaps on the routed levels). Shift: bank 0.055% VDD and 0.063% VSS, top 0.266% VDD and 0.211% VSS (pass, own check, before the swaps) | `signoff run` on each level; own check `flow/checks/ir_shift.tcl` (Rebuild on a new machine; The top on the rebuilt bank) |
-| scan chains within a bank at most 400 flops, balanced within 10% | 12 chains of 352 or 353 flops per bank (final database, Rebuild on a new machine; the same on the bank of "Rebuild by make signoff") | own check `check-chains` |
-| scan shift and MBIST pass on the final netlist | scan shift and capture with no unknown flop and the four-state reset pass on both final netlists (bank 8 patterns, 152 s, final database of "Rebuild by make signoff"; top with all eight banks, 104 chains, 2 patterns, 512 s, final database of "ECO on the routed top"); the sign-off command's gate-level runs, MBIST among them, pass 24 of 24 on the bank's and the top's synthesised and final netlists | `make gatesim-scan-top gatesim-reset-top gatesim-scan-bank gatesim-reset-bank`; `signoff run` |
-| sign-off of both levels in all three modes | bank SIGNOFF PASS, 28 groups (Rebuild by make signoff, not recorded: `runs/signoff.csv` holds the earlier bank's run). Top OPEN, build before that rebuild: 28 groups pass (among them electrical with no slew pin, clocks, levels, DRC, LVS, IR); slack open on func setup at SS, -3.1 ps (ECO on the routed top) | `signoff run signoff/sgf_bank.toml --record` and `signoff run signoff/mesquite_sgf.toml --record` |
-| flat timing across the hierarchy, every mode, SS and FF | top after its fifth ECO round, both final netlists with the sign-off's SPEF files: func SS -3.0 ps on the lane-port paths (paths into the banks +10.5 ps, was -61.0 ps); func FF, capture and shift pass | own check `check-flat` (ECO on the routed top) |
+| SLVT at most 35% of cells | bank 1.84%, top 5.74% (1,367 of 23,804) | own check `check-slvt` (Rebuild by make signoff) |
+| hold buffers under 10% of cell area | bank 2.74%, 109.2 of 3,991.5 um2; top 9.73%, 328.0 of 3,370.9 um2 | own check `check-hold` (Rebuild by make signoff) |
+| shift groups at least 2 ns apart, trees within 0.3 ns | final top, database with placement parasitics: 2,182.9 ps and 56.9 ps at SS, 2,311.8 ps and 30.1 ps at FF; flat with the sign-off's SPEF: 2,227.7 ps and 149.3 ps at SS, 2,302.1 ps and 119.9 ps at FF (pass) | own check `check-spacing` (Rebuild by make signoff) |
+| static IR drop at most 3% per rail, both modes | func: bank 0.376% VDD and 0.440% VSS against 0.6%, top 1.529% VDD and 1.242% VSS against 1.8% (own maps; the sign-off command's ir group passes at both levels). Shift: bank 0.055% VDD and 0.063% VSS, top 0.260% VDD and 0.211% VSS (pass) | `signoff run` on each level; own checks `make check-ir-shift-bank check-ir-shift-top ir-maps` (Rebuild by make signoff) |
+| scan chains within a bank at most 400 flops, balanced within 10% | 12 chains of 352 or 353 flops per bank; the top's 104 chains hold 215 to 353 flops, 96 of them with lockup latches | own check `check-chains` (Rebuild by make signoff) |
+| scan shift and MBIST pass on the final netlist | scan shift and capture with no unknown flop and the four-state reset pass on both final netlists (bank 8 patterns, 152 s; top with all eight banks, 104 chains, 2 patterns, 503 s); the sign-off command's gate-level runs, MBIST among them, pass 24 of 24 on each level | `make gatesim-scan-top gatesim-reset-top gatesim-scan-bank gatesim-reset-bank`; `signoff run` (Rebuild by make signoff) |
+| sign-off of both levels in all three modes | bank SIGNOFF PASS, 27 groups. Top SIGNOFF FAIL, 26 groups pass (among them slack, DRC, LVS, routing, IR, levels, gatesim); clocks and electrical fail and stand in `signoff/pending`, and the slack group failed only on its pending row, since removed | `signoff run signoff/sgf_bank.toml --record` and `signoff run signoff/mesquite_sgf.toml --record` (Rebuild by make signoff) |
+| flat timing across the hierarchy, every mode, SS and FF | final top, both final netlists with the sign-off's SPEF files: func SS -36.8 ps on paths from `head_wait` registers into `u_bank7`'s registers (fail; the earlier top read -3.0 ps); func FF, capture and shift pass | own check `check-flat` (Rebuild by make signoff) |
 | coverage 90% of lines and branches | bank 100% and 100%, top 99.7% and 99.4% | `signoff run ... --only coverage` |
 | mutants 26 of 30 and 14 of 20 in control logic | top 28 of 30 and 19 of 20, bank 28 of 30 and 19 of 20 | `signoff run ... --only mutants` at each level |
 
@@ -58,42 +63,33 @@ shift, flat timing across the hierarchy, shift-mode IR drop with IR maps,
 the scan shift and capture simulation and the four-state reset simulation.
 
 `make signoff` builds both levels to GDS and runs the sign-off command and
-those checks. Its first run from an empty build folder (run record "Rebuild
-by make signoff") stopped in the bank's first ECO round (GRT-0703, since
-mended in `flow/eco.tcl`); its second run rebuilt the bank to GDS and views
-and the sign-off command passed it (SIGNOFF PASS, 28 groups). The top was
-built again up to its route and threshold swaps (`make top-final`); its
-first ECO round stopped (below), so `make signoff` has not yet completed end to end,
-and the top's figures in the table and in `signoff/pending` are those of the
-build before it (run record "ECO on the routed top", on the earlier bank
-and with earlier versions of the ECO stage in rounds 1, 2 and 4).
+those checks. From an empty build folder (run record "Rebuild by make
+signoff") its steps have each run, as separate commands over two runs of
+the flow with the flow's code changing between them: the bank's stages,
+views and sign-off in the first, the top's ECO rounds, final database, GDS
+and sign-off, the own checks, the gate-level simulations and the IR checks
+in the second. The script as one command has not yet run end to end.
 
-Open, with the cause of each in the run records and a row each in
-`signoff/pending`:
+Open, with the cause of each in the run record "Rebuild by make signoff"
+and a row each in `signoff/pending`:
 
-- The top after five ECO rounds on its routed database (run record "ECO on
-  the routed top"), full sign-off run: OPEN, only on func setup at SS,
-  -3.1 ps on 4 of 5,360 endpoints (-6.4 ps in all): lane-port inputs
-  through the bank-index hash into the `head_bank` registers, every data
-  cell SL, the capturing registers on the lane ports' gated head clocks 43
-  to 60 ps before the port budgets' reference register. Threshold swaps and
-  ECO sizing in two rounds left -2.8, -2.8 and -3.1 ps. A fourth attempt,
-  delay stages ahead of the clock pins of those registers in the clock
-  stage, gained 8.5 ps of WNS at the global route but doubled the failing
-  endpoints and added 0.53 points of hold buffers, and was taken back (run
-  record "Rebuild by make signoff"). Flat timing reads the same paths at
-  -3.0 ps; its paths into the banks, -61.0 ps before, now pass (+10.5 ps)
-  with a setup margin at the banks' inputs that covers the views' scalar
-  constraints (`flow/mesquite_sgf/bank_inputs.tcl`).
-- The top of the rebuild has not reached its final database or sign-off:
-  routed to 0 markers, extracted and threshold-swapped it reads -42.6 ps at
-  SS (30 failing endpoints, the lane-port paths) against -3.8 ps for the
-  build before it at the same stage. Its first ECO round stopped three
-  times: twice on test-mode hold endpoints that the stage could not handle
-  (an output port, a pin with no func hold path; both mended), then in the
-  slew repair's load groups (`invalid command name "NULL"`, not yet looked
-  into). Five rounds are to run.
-- `make signoff` has not completed end to end (above).
+- Top, clocks: port skew in func at SS 71.8 ps at `head_age[25]_reg/CLK`
+  against 62.5 ps (16 of 1,529 port registers, all late and none of them
+  among the pushed ones), and clock-pin slew at TT 62.0 ps against 60 ps at
+  `tail_slot[4]_reg/CLK` (4 pins). The rebuilt tree left 22 port registers
+  outside 45 ps of the mean from its route on; the flow has no repair of a
+  routed tree's leaves beyond threshold swaps, which kept none.
+- Top, electrical: one pin over the 0.32 ns slew limit at SS,
+  `_11981_/Y` at 0.338 ns, left over by the second round's slew repair.
+- Flat timing (own check): func SS -36.8 ps on paths from the top's
+  `head_wait` registers into `u_bank7`'s registers, which the bank's views
+  pass at the top; the second round's bank-input pass left 38 inputs under
+  their margin (`flow/mesquite_sgf/bank_inputs.tcl`).
+- The lane-port setup at SS, missed by 3.1 ps on the earlier top after
+  three attempts, is met on the rebuilt one (+4.8 ps) by a fifth attempt,
+  delay stages ahead of the clocks of the registers that still missed after
+  the first ECO round (`flow/mesquite_sgf/eco_push.tcl`); one run of it
+  stands behind that figure.
 
 ## Tools
 
