@@ -440,7 +440,17 @@ length 726,634 um, power 419.4 mW, 17,620 timed endpoints.
   slew at TT 62.0 ps at ``tail_slot[4]_reg/CLK`` against 60 ps, 4 of 1,822
   pins, in every mode. The rebuilt tree had left 22 port registers outside
   45 ps of the mean at ``5_vt``, and the threshold-swap stage's port-window
-  pass kept no swap in any round.
+  pass kept no swap in any round. A probe of ``5_eco2_vt`` with its extraction (the
+  mean of the port registers at SS 652.1 ps, as sign-off reads it) found
+  the 16 on three leaves: ``port_clock_pull_8`` (``BUFx8_ASAP7_75t_SL``,
+  3 sinks: ``head_age[25]``, ``head_bank[25]`` and ``[27]``; +32.7 ps at its
+  input, +71.6 to +71.8 ps at its sinks), and two repeaters on the clock net,
+  ``wire15176`` (7 sinks, +27.4 ps at its input, +64.2 to +66.8 ps at its
+  sinks) and ``wire15163`` (6 sinks, +27.9 ps and +62.6 to +63.8 ps). Each
+  leaf adds 37 to 39 ps; the 16 registers keep 17.7 to 111.4 ps of setup and
+  16.2 to 42.1 ps of hold at D, so feeding them from their leaf's input net
+  or a buffer of their own there is the repair to try next; it needs a
+  route and a further ECO round for hold.
 - electrical: one pin over the 0.32 ns slew limit at SS in every mode,
   ``_11981_/Y`` at 0.338 ns, which the second round's slew repair left over
   on its own estimate as well.
