@@ -114,6 +114,7 @@ module mesquite_sgf
   sgf_lane_port u_lane_port0 (
     .clk           (group_clk[0]),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .hold          (mbist_hold),
     .req_valid     (lane_req_valid[0]),
@@ -159,6 +160,7 @@ module mesquite_sgf
   sgf_lane_port u_lane_port1 (
     .clk           (group_clk[0]),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .hold          (mbist_hold),
     .req_valid     (lane_req_valid[1]),
@@ -204,6 +206,7 @@ module mesquite_sgf
   sgf_lane_port u_lane_port2 (
     .clk           (group_clk[0]),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .hold          (mbist_hold),
     .req_valid     (lane_req_valid[2]),
@@ -249,6 +252,7 @@ module mesquite_sgf
   sgf_lane_port u_lane_port3 (
     .clk           (group_clk[0]),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .hold          (mbist_hold),
     .req_valid     (lane_req_valid[3]),
@@ -301,6 +305,7 @@ module mesquite_sgf
   sgf_live_set u_live_set (
     .clk          (group_clk[0]),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .commit_valid (commit_valid),
     .commit_ssn   (commit_ssn),
     .squash_valid (squash_valid),
@@ -329,6 +334,7 @@ module mesquite_sgf
   sgf_req_xbar u_req_xbar (
     .clk               (group_clk[0]),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .free_valid        (free_valid),
     .free_first        (free_first),
     .free_last         (free_last),
@@ -654,14 +660,18 @@ module mesquite_sgf
     .lane_rsp_replay   (bus_rsp_replay)
   );
 
-  // No two banks answer one lane in the same cycle. Checked at the core clock once the core
-  // reset has acted: from a random start the bank responses hold any value before it, and so
-  // does the reset synchroniser's output, so the check waits until that has been low once.
-  // The flag and the check are for simulation only; no output depends on them.
+  // No two banks answer one lane in the same cycle. Checked at the core clock in func once the
+  // core reset has acted with test_mode 0: from a random start the bank responses hold any
+  // value before it, and so does the reset synchroniser's output, so the check waits until that
+  // has been low once; the test modes clock arbitrary data through the logic, so test_mode
+  // clears the flag until the first core reset after it. The flag and the check are for
+  // simulation only; no output depends on them.
   bit core_reset_seen;
   initial core_reset_seen = 1'b0;
-  always @(posedge group_clk[0]) begin
-    if (!core_rst_n) begin
+  always @(posedge group_clk[0] or posedge test_mode) begin
+    if (test_mode) begin
+      core_reset_seen <= 1'b0;
+    end else if (!core_rst_n) begin
       core_reset_seen <= 1'b1;
     end
   end
@@ -673,7 +683,7 @@ module mesquite_sgf
         answering[bank] = bank_rsp_valid[bank] && (bank_rsp_lane[bank*LANE_W +: LANE_W] == LANE_W'(lane));
       end
     end
-    no_collision: assert property (@(posedge group_clk[0]) disable iff (!core_rst_n || !core_reset_seen)
+    no_collision: assert property (@(posedge group_clk[0]) disable iff (!core_rst_n || !core_reset_seen || test_mode)
       $onehot0(answering));
   end
 

@@ -257,6 +257,7 @@ module sgf_bank
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .clear      (mbist_start_q),
     .free_valid (free_valid),
     .free_first (free_first),
@@ -275,6 +276,7 @@ module sgf_bank
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .clear         (mbist_start_q),
     .free_valid    (free_valid_b),
     .free_first    (free_first_b),
@@ -635,24 +637,28 @@ module sgf_bank
     return free_valid_b & ((from_first & ~past_last) | (free_wrap_b & (from_first | ~past_last)));
   endfunction
 
-  // checks, once the bank's reset has been low: from a random start the reset copy that the
-  // top sends each bank holds any value before it. The flag is for simulation only; no output
+  // checks, in func once the bank's reset has been low with test_mode 0: from a random start
+  // the reset copy that the top sends each bank holds any value before it, and the test modes
+  // clock arbitrary data through the logic. test_mode clears the flag, so the checks start
+  // again at the first reset after a test mode. The flag is for simulation only; no output
   // depends on it.
   bit reset_seen;
   initial reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (!rst_n) begin
+  always @(posedge clk or posedge test_mode) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_seen && !test_mode) begin
       assert (!(req_valid && (mbist_active || mbist_start || mbist_start_q)));
       assert (!(mbist_active && (r3_valid || r4_write_valid || r4_lookup_valid)));
       assert (!(insert_write && insert_spill));
     end
-    if (rst_n && reset_seen && r3_valid) begin
+    if (rst_n && reset_seen && !test_mode && r3_valid) begin
       for (int w = 0; w < WAYS; w++) begin
         if (way_present[w]) begin
           assert (way_live[w] == live_b[tag_ssn[w][SLOT_W-1:0]]);
@@ -664,7 +670,7 @@ module sgf_bank
         end
       end
     end
-    if (rst_n && reset_seen && r4_lookup_valid) begin
+    if (rst_n && reset_seen && !test_mode && r4_lookup_valid) begin
       for (int b = 0; b < MASK_W; b++) begin
         assert ((byte_select[b] & (byte_select[b] - 1'b1)) == '0);
         assert (byte_found[b] == (byte_select[b] != '0));

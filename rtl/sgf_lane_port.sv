@@ -3,6 +3,7 @@ module sgf_lane_port
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
   input  logic                  scan_en,
   input  logic                  hold,
 
@@ -57,12 +58,17 @@ module sgf_lane_port
   output logic [LANE_TAG_W-1:0] rsp_tag
 );
 
-  // Assertions count once this module's reset has been low: from a random start the reset
-  // input holds any value before it. The flag is for simulation only; no output depends on it.
+  // Assertions count in func once this module's reset has been low with test_mode 0: from a
+  // random start the reset input holds any value before it, and the test modes clock arbitrary
+  // data through the logic. test_mode clears the flag, so the checks start again at the first
+  // reset after a test mode. The flag and test_mode's use here are for simulation only; no
+  // output depends on them.
   bit reset_seen;
   initial reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (!rst_n) begin
+  always @(posedge clk or posedge test_mode) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
@@ -242,11 +248,11 @@ module sgf_lane_port
   end
 
   // checks
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(head_keep && tail_keep && accept));
-  head_wait_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(head_keep && head_wait == '1));
-  tail_wait_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(tail_keep && tail_wait == '1));
-  tail_behind_head: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(tail_valid && !head_valid));
-  head_gate_covers_load: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) head_load |-> head_gate_enable);
-  tail_gate_covers_load: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) tail_load |-> tail_gate_enable);
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) !(head_keep && tail_keep && accept));
+  head_wait_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) !(head_keep && head_wait == '1));
+  tail_wait_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) !(tail_keep && tail_wait == '1));
+  tail_behind_head: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) !(tail_valid && !head_valid));
+  head_gate_covers_load: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) head_load |-> head_gate_enable);
+  tail_gate_covers_load: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) tail_load |-> tail_gate_enable);
 
 endmodule

@@ -3,6 +3,7 @@ module sgf_live_set
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
 
   // commit and squash
   input  logic                    commit_valid,
@@ -22,12 +23,17 @@ module sgf_live_set
   output logic [SLOT_W-1:0]       free_last
 );
 
-  // Assertions count once this module's reset has been low: from a random start the reset
-  // input holds any value before it. The flag is for simulation only; no output depends on it.
+  // Assertions count in func once this module's reset has been low with test_mode 0: from a
+  // random start the reset input holds any value before it, and the test modes clock arbitrary
+  // data through the logic. test_mode clears the flag, so the checks start again at the first
+  // reset after a test mode. The flag and test_mode's use here are for simulation only; no
+  // output depends on them.
   bit reset_seen;
   initial reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (!rst_n) begin
+  always @(posedge clk or posedge test_mode) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
@@ -133,6 +139,6 @@ module sgf_live_set
     end
   end
 
-  free_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) range_slots == free_next);
+  free_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) range_slots == free_next);
 
 endmodule

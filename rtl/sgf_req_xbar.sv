@@ -3,6 +3,7 @@ module sgf_req_xbar
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           test_mode,
   input  logic                           free_valid,
   input  logic [SLOT_W-1:0]              free_first,
   input  logic [SLOT_W-1:0]              free_last,
@@ -41,12 +42,17 @@ module sgf_req_xbar
   output logic [BANKS*LANE_TAG_W-1:0]    bank_req_lane_tag
 );
 
-  // Assertions count once this module's reset has been low: from a random start the reset
-  // input holds any value before it. The flag is for simulation only; no output depends on it.
+  // Assertions count in func once this module's reset has been low with test_mode 0: from a
+  // random start the reset input holds any value before it, and the test modes clock arbitrary
+  // data through the logic. test_mode clears the flag, so the checks start again at the first
+  // reset after a test mode. The flag and test_mode's use here are for simulation only; no
+  // output depends on them.
   bit reset_seen;
   initial reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (!rst_n) begin
+  always @(posedge clk or posedge test_mode) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
@@ -190,7 +196,7 @@ module sgf_req_xbar
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_check
     logic [LANES-1:0] bank_grant;
     assign bank_grant = grant[bank*LANES +: LANES];
-    one_grant_per_bank: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (bank_grant & (bank_grant - LANES'(1))) == '0);
+    one_grant_per_bank: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) (bank_grant & (bank_grant - LANES'(1))) == '0);
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_check
@@ -198,10 +204,10 @@ module sgf_req_xbar
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bit
       assign lane_grant[bank] = grant[bank*LANES + lane];
     end
-    one_grant_per_lane: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (lane_grant & (lane_grant - BANKS'(1))) == '0);
+    one_grant_per_lane: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) (lane_grant & (lane_grant - BANKS'(1))) == '0);
   end
 
   // the globally oldest entry is a head and always wins its bank
-  oldest_granted: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(|head_valid) || (|grant));
+  oldest_granted: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) !(|head_valid) || (|grant));
 
 endmodule

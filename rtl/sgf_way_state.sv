@@ -4,6 +4,7 @@ module sgf_way_state
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              test_mode,
   input  logic              clear,
   input  logic              free_valid,
   input  logic [SLOT_W-1:0] free_first,
@@ -17,12 +18,17 @@ module sgf_way_state
   output logic [WAYS-1:0]   read_valid
 );
 
-  // Assertions count once this module's reset has been low: from a random start the reset
-  // input holds any value before it. The flag is for simulation only; no output depends on it.
+  // Assertions count in func once this module's reset has been low with test_mode 0: from a
+  // random start the reset input holds any value before it, and the test modes clock arbitrary
+  // data through the logic. test_mode clears the flag, so the checks start again at the first
+  // reset after a test mode. The flag and test_mode's use here are for simulation only; no
+  // output depends on them.
   bit reset_seen;
   initial reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (!rst_n) begin
+  always @(posedge clk or posedge test_mode) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
@@ -114,7 +120,7 @@ module sgf_way_state
 
       // checks
       always_ff @(posedge clk) begin
-        if (rst_n && reset_seen && written) begin
+        if (rst_n && reset_seen && !test_mode && written) begin
           assert (insert_line[s]);
           assert (!valid_q || freed || slot_q == write_slot);
         end
@@ -157,7 +163,7 @@ module sgf_way_state
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen && write) begin
+    if (rst_n && reset_seen && !test_mode && write) begin
       assert (write_way < WAY_W'(WAYS));
     end
   end
