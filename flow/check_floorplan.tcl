@@ -92,15 +92,15 @@ if {$top eq "sgf_bank"} {
   check "supply grid at or below $max_layer" [expr {[llength $above] == 0}] [lsort -unique $above]
 }
 
-# utilisation: cells and haloed macros over the core, as the floorplan sized it
+# utilisation: cells and macros at their own area over the core (specification, Floorplan,
+# Bank); halos are keep-outs and count as free area
 set figures [cell_figures]
-set haloed 0.0
+set macro_area 0.0
 foreach inst $macros {
-  lassign [halo_of $inst] halo_left halo_bottom halo_right halo_top
   set box [$inst getBBox]
-  set haloed [expr {$haloed + [um [expr {[$box getDX] + $halo_left + $halo_right}]] * [um [expr {[$box getDY] + $halo_bottom + $halo_top}]]}]
+  set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
 }
-set used [expr {([dict get $figures cell_area] + [dict get $figures tap_area] + $haloed) / [core_area]}]
+set used [expr {([dict get $figures cell_area] + [dict get $figures tap_area] + $macro_area) / [core_area]}]
 if {$top eq "sgf_bank"} {
   # placement repair may add a few points to the starting figure
   check [format "utilisation %.1f%% within %.0f%% to %.0f%%" [expr {100 * $used}] \
@@ -237,6 +237,43 @@ if {$top eq "sgf_bank"} {
     }
   }
   check "ports on their planned sides" [expr {[llength $wrong] == 0}] [lrange $wrong 0 4]
+
+  # channels between neighbouring banks of each row
+  set rows [dict create]
+  foreach inst $macros {
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+  dict for {y row} $rows {
+    set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $row]
+    foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+      set gap [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
+      check [format "channel %s to %s %.3f um" [$left getName] [$right getName] $gap] \
+        [expr {$gap > 0 && $gap <= $column_channel + 1e-6}] "at most $column_channel um"
+    }
+  }
+
+  # fences hold exactly their planned members; repair cells that were placed inside may join
+  set names [lmap inst [$block getInsts] {$inst getName}]
+  foreach {name members} [list clock_muxes $clock_mux_members live_set $live_set_members] {
+    set region [$block findRegion $name]
+    set held {}
+    if {$region ne "NULL"} {
+      foreach group [$region getGroups] {
+        lappend held {*}[lmap inst [$group getInsts] {$inst getName}]
+      }
+    }
+    set expected 0
+    set missing {}
+    foreach {pattern count} $members {
+      incr expected $count
+      set present [llength [lsearch -all -regexp $names $pattern]]
+      set found [llength [lsearch -all -regexp $held $pattern]]
+      if {$present != $count || $found != $count} {
+        lappend missing "$pattern $found of $count held, $present in the design"
+      }
+    }
+    check "region $name holds its $expected members" [expr {[llength $missing] == 0}] $missing
+  }
 }
 
 # macros legal: placed and fixed, inside the core, on the manufacturing grid, apart from each other

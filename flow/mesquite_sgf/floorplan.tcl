@@ -34,10 +34,14 @@ proc snap_up {value grid} {
 # two rows of banks along the spine, strips at both ends
 set core_left $die_margin
 set core_bottom $die_margin
+# one column pitch on the bank grid, rounded down so that no channel exceeds its width
+set column_pitch [expr {floor(($bank_width + $column_channel) / $bank_grid_x + 1e-9) * $bank_grid_x}]
+set first_column [snap_up [expr {$core_left + $west_strip}] $bank_grid_x]
 set column_x {}
 for {set column 0} {$column < $columns} {incr column} {
-  lappend column_x [snap_up [expr {$core_left + $west_strip + $column * ($bank_width + $column_channel)}] $bank_grid_x]
+  lappend column_x [expr {$first_column + $column * $column_pitch}]
 }
+puts [format "column pitch %.3f um, channels %.3f um" $column_pitch [expr {$column_pitch - $bank_width}]]
 set core_right [expr {[lindex $column_x end] + $bank_width + $east_strip}]
 set core_right [expr {$core_left + floor(($core_right - $core_left) / $site_width) * $site_width}]
 set lower_y $core_bottom
@@ -77,27 +81,31 @@ set channel_right [expr {[lindex $column_x $centre_column] - $bank_halo}]
 set centre_x [expr {($channel_left + $channel_right) / 2}]
 set spine_y [expr {($lower_y + $bank_height + $upper_y) / 2}]
 set fences [list \
-  clock_muxes {^u_test_ctrl\.u_(clk_mux[0-9]+|hclk_mux)\.} \
+  clock_muxes $clock_mux_members \
     [list $channel_left $core_bottom $channel_right [expr {$core_bottom + $mux_depth}]] \
-  live_set {^(u_live_set\.|(live_vec|live_head|free_vec)\\?\[)} \
+  live_set $live_set_members \
     [list [expr {$centre_x - $live_set_size / 2}] [expr {$spine_y - $live_set_size / 2}] \
       [expr {$centre_x + $live_set_size / 2}] [expr {$spine_y + $live_set_size / 2}]]]
-foreach {name pattern box} $fences {
+foreach {name members box} $fences {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
   set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr members
+  set total 0
+  foreach {pattern expected} $members {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[regexp $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr found
+      }
     }
+    if {$found != $expected} {
+      error "region $name: $found instances match $pattern, $expected expected"
+    }
+    incr total $found
   }
-  if {$members == 0} {
-    error "no instance for the $name region"
-  }
-  puts "region $name: $members cells"
+  puts "region $name: $total cells"
 }
 
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \

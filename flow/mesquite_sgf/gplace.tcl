@@ -61,5 +61,8 @@ rename ::read_constraints_as_signed ::read_constraints
 read_constraints
 source $flow_dir/scan_stitch.tcl
 
+# supplies of the repair buffers
+global_connect
+
 report_stage 3_gplace
 save_stage 3_gplace

@@ -67,5 +67,8 @@ rename ::read_constraints {}
 rename ::read_constraints_as_signed ::read_constraints
 read_constraints
 
+# supplies of the repair buffers
+global_connect
+
 report_stage 3_place
 save_stage 3_place

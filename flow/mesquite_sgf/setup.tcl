@@ -17,6 +17,22 @@ set bank_grid_y 2.16
 set mux_depth 10.0
 set live_set_size 30.0
 
+# Fence members by name pattern, with the count that each pattern must match. The live set's
+# outputs carry the top's net names after flattening; the free-event registers feed every bank
+# and the lane queues, whose budgets assume them at the centre of the spine.
+set clock_mux_members {
+  {^u_test_ctrl\.u_clk_mux[0-9]+\.} 12
+  {^u_test_ctrl\.u_hclk_mux\.}      3
+}
+set live_set_members {
+  {^u_live_set\.}           16
+  {^live_vec\\?\[}         64
+  {^live_head\\?\[}         7
+  {^free_valid_reg$}         1
+  {^free_first\\?\[}        6
+  {^free_last\\?\[}         6
+}
+
 # routing
 set min_layer M2
 set max_layer M7

@@ -35,10 +35,10 @@ set macro_master [[dict get $arrays data 0] getMaster]
 set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
 
-# core from the scan netlist and the haloed arrays, shaped square
+# core from the scan netlist and the arrays at their own area, shaped square
 set figures [cell_figures]
-set haloed [expr {2 * [llength $ways] * ($macro_width + 2 * $macro_halo) * ($macro_height + 2 * $macro_halo)}]
-set side [expr {sqrt(([dict get $figures cell_area] + $haloed) / $utilisation)}]
+set arrays_area [expr {2 * [llength $ways] * $macro_width * $macro_height}]
+set side [expr {sqrt(([dict get $figures cell_area] + $arrays_area) / $utilisation)}]
 set core_left $die_margin
 set core_bottom $die_margin
 set core_right [expr {$core_left + ceil($side / $site_width) * $site_width}]
