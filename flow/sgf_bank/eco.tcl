@@ -22,7 +22,7 @@ load_backend_stage [expr {$resume ? "${stage}_unfilled" : $from}]
 proc route_settings {} {
   global min_layer max_layer clock_min_layer
   set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-  foreach {layer adjustment} {M2 0.6 M3 0.4 M4 0.2 M5 0.2 M6 0.2} {
+  foreach {layer adjustment} {M2 0.6 M3 0.35 M4 0.2 M5 0.1 M6 0.2} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }

@@ -16,8 +16,11 @@ proc legalise_repairs {stage} {
 
 set clock_min_layer M4
 # The low layers are kept for pin access: global route used a third of the resources, but
-# the detailed route of a flat 0.25 found its markers on m2 and m3.
-set layer_adjustments {M2 0.6 M3 0.4 M4 0.2 M5 0.2 M6 0.2}
+# the detailed route of a flat 0.25 found its markers on m2 and m3. At 53% starting
+# utilisation the repaired route overflowed by one track in 46 vertical gcells, along the tag
+# arrays and in the compare channels, where m5 is the only vertical layer over the arrays, so
+# m3 and m5 give up less.
+set layer_adjustments {M2 0.6 M3 0.35 M4 0.2 M5 0.1 M6 0.2}
 set hold_margin 15
 
 load_backend_stage 4_cts
@@ -35,11 +38,12 @@ repair_timing -hold -hold_margin $hold_margin
 # timing repair can strip the repeaters of long nets, so slew is repaired once more
 repair_electrical
 
-# the repaired cells are legalised and their nets routed again
-global_route -start_incremental
+# The repaired cells are legalised and every net is routed again: at 53% starting
+# utilisation the incremental route of the repaired nets ran maze iterations for 40 minutes
+# without an end.
 join_fences [expr {$macro_halo + 0.5}]
 legalise_repairs 5_grt
-global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_incremental.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_grt_congestion_repaired.rpt
 estimate_parasitics -global_routing
 
 report_backend_stage 5_grt "global route estimate"
