@@ -40,22 +40,22 @@
     },
     {
       "port": "test_clk0",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     },
     {
       "port": "test_clk1",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     },
     {
       "port": "test_clk2",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     },
     {
       "port": "test_clk3",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],

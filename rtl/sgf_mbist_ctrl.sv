@@ -19,6 +19,7 @@ module sgf_mbist_ctrl
   // The fail bits settle SETTLE_CYCLES before done rises and after done falls, so a
   // reader that sees done set also sees the right fail bits.
   localparam int SETTLE_CYCLES = 4;
+  localparam int DONE_CYCLES = 3;
   localparam int COUNT_W = 4;
 
   typedef enum logic [2:0] {
@@ -85,25 +86,40 @@ module sgf_mbist_ctrl
           if (count != '0) begin
             count <= count - COUNT_W'(1);
           end else if (&bank_done) begin
-            state <= SETTLE;
-            count <= COUNT_W'(SETTLE_CYCLES - 1);
             busy <= 1'b0;
-            fail <= |bank_fail;
-            fail_per_bank <= bank_fail;
+            if (request_sync) begin
+              state <= SETTLE;
+              count <= COUNT_W'(SETTLE_CYCLES - 1);
+              fail <= |bank_fail;
+              fail_per_bank <= bank_fail;
+            end else begin
+              state <= IDLE;
+            end
           end
         end
 
+        // a request cleared before done rises ends the run without done
         SETTLE: begin
-          if (count == '0) begin
+          if (!request_sync) begin
+            state <= IDLE;
+            fail <= 1'b0;
+            fail_per_bank <= '0;
+          end else if (count == '0) begin
             state <= FINISHED;
             done <= 1'b1;
+            count <= COUNT_W'(DONE_CYCLES - 1);
           end else begin
             count <= count - COUNT_W'(1);
           end
         end
 
+        // Done stays up for DONE_CYCLES at least (3.75 ns), so that it spans an hclk edge with
+        // margin on both sides and the fabric synchroniser takes it even when the request falls
+        // at once.
         FINISHED: begin
-          if (!request_sync) begin
+          if (count != '0) begin
+            count <= count - COUNT_W'(1);
+          end else if (!request_sync) begin
             state <= CLEAR;
             done <= 1'b0;
             count <= COUNT_W'(SETTLE_CYCLES - 1);

@@ -32,6 +32,8 @@ module sgf_regs
   localparam logic [31:0] CONFIG_VALUE = {8'(WINDOW), 8'(LANES), 8'(BANKS), 8'(WAYS)};
 
   // core status synchronisers
+  // They carry the core's levels and the fabric reset leaves them running, so STATUS is
+  // valid in the first transfer after that reset.
   logic             status_busy;
   logic             status_done;
   logic             status_fail;
@@ -39,21 +41,21 @@ module sgf_regs
 
   sgf_sync u_busy_sync (
     .clk   (hclk),
-    .rst_n (hrst_n),
+    .rst_n (1'b1),
     .d     (core_busy),
     .q     (status_busy)
   );
 
   sgf_sync u_done_sync (
     .clk   (hclk),
-    .rst_n (hrst_n),
+    .rst_n (1'b1),
     .d     (core_done),
     .q     (status_done)
   );
 
   sgf_sync u_fail_sync (
     .clk   (hclk),
-    .rst_n (hrst_n),
+    .rst_n (1'b1),
     .d     (core_fail),
     .q     (status_fail)
   );
@@ -61,7 +63,7 @@ module sgf_regs
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_fail
     sgf_sync u_bank_fail_sync (
       .clk   (hclk),
-      .rst_n (hrst_n),
+      .rst_n (1'b1),
       .d     (core_fail_per_bank[bank]),
       .q     (status_fail_per_bank[bank])
     );
@@ -69,16 +71,56 @@ module sgf_regs
 
   // address phase decode
   logic active;
+  logic bus_word;
+  logic bus_config;
+  logic bus_control;
+  logic bus_status;
+
+  assign active = ahb_sel & ahb_ready & ahb_trans[1];
+  assign bus_word = ahb_size == SIZE_WORD;
+  assign bus_config = ahb_addr == REG_CONFIG;
+  assign bus_control = ahb_addr == REG_CONTROL;
+  assign bus_status = ahb_addr == REG_STATUS;
+
+  // Masters drive IDLE in reset, but one can start as soon as hresetn rises, while the
+  // synchronised reset is still low. Such a transfer waits in its data phase with
+  // ahb_readyout low and is answered on the first edge out of reset, which comes within two
+  // edges of its address phase. The wait ends after two reset edges in any case, which also
+  // clears a stale one at power-up.
+  logic [1:0] waiting;
+  logic       held;
+  logic       held_write;
+  logic       held_word;
+  logic       held_config;
+  logic       held_control;
+  logic       held_status;
+
+  assign held = |waiting;
+
+  always_ff @(posedge hclk) begin
+    if (!held) begin
+      held_write <= ahb_write;
+      held_word <= bus_word;
+      held_config <= bus_config;
+      held_control <= bus_control;
+      held_status <= bus_status;
+    end
+  end
+
+  // transfer answered at this edge
+  logic take;
+  logic write;
   logic legal;
   logic is_config;
   logic is_control;
   logic is_status;
 
-  assign active = ahb_sel & ahb_ready & ahb_trans[1];
-  assign is_config = ahb_addr == REG_CONFIG;
-  assign is_control = ahb_addr == REG_CONTROL;
-  assign is_status = ahb_addr == REG_STATUS;
-  assign legal = (ahb_size == SIZE_WORD) & (is_config | is_control | is_status);
+  assign take = active | held;
+  assign write = held ? held_write : ahb_write;
+  assign is_config = held ? held_config : bus_config;
+  assign is_control = held ? held_control : bus_control;
+  assign is_status = held ? held_status : bus_status;
+  assign legal = (held ? held_word : bus_word) & (is_config | is_control | is_status);
 
   // CONTROL, written in the data phase
   logic control_write;
@@ -97,10 +139,12 @@ module sgf_regs
     end else if (is_control) begin
       read_value[0] = control_next;
     end else if (is_status) begin
+      // The fail bits read 0 without done: a run whose request falls after the banks have
+      // finished sets them for a few core cycles and then ends without done.
       read_value[0] = status_busy;
       read_value[1] = status_done;
-      read_value[2] = status_fail;
-      read_value[15:8] = status_fail_per_bank;
+      read_value[2] = status_fail & status_done;
+      read_value[15:8] = status_fail_per_bank & {BANKS{status_done}};
     end
   end
 
@@ -109,13 +153,15 @@ module sgf_regs
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      ahb_readyout <= 1'b0;
+      waiting <= active ? 2'b11 : {1'b0, waiting[1]};
+      ahb_readyout <= !active && !waiting[1];
       ahb_resp <= 1'b0;
       ahb_rdata <= '0;
       error_first <= 1'b0;
       control_write <= 1'b0;
       mbist_request <= 1'b0;
     end else begin
+      waiting <= 2'b00;
       mbist_request <= control_next;
       if (error_first) begin
         ahb_readyout <= 1'b1;
@@ -123,7 +169,7 @@ module sgf_regs
         ahb_rdata <= '0;
         error_first <= 1'b0;
         control_write <= 1'b0;
-      end else if (active && !legal) begin
+      end else if (take && !legal) begin
         ahb_readyout <= 1'b0;
         ahb_resp <= 1'b1;
         ahb_rdata <= '0;
@@ -132,8 +178,8 @@ module sgf_regs
       end else begin
         ahb_readyout <= 1'b1;
         ahb_resp <= 1'b0;
-        ahb_rdata <= (active && !ahb_write) ? read_value : '0;
-        control_write <= active & ahb_write & is_control;
+        ahb_rdata <= (take && !write) ? read_value : '0;
+        control_write <= take & write & is_control;
       end
     end
   end

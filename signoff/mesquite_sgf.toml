@@ -101,12 +101,12 @@ reason = "lockup latches at the banks' scan inputs, open while the clock is low,
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_busy_reg", "core_done_reg", "core_fail_reg", "u_regs.g_bank_fail[*].u_bank_fail_sync.d_reg"]
-reason = "MBIST status levels of the core clock, held until the next start, into two-flop synchronisers on hclk"
+reason = "MBIST status levels of the core clock, each changed at most twice in a run, into two-flop synchronisers on hclk that the fabric reset leaves running. Done is set only while the request stands, four core cycles after the fail bits, and stays up for at least three core cycles (3.75 ns, so that it spans an hclk edge) and until the request falls"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["mbist_request_reg"]
-reason = "the MBIST request level of the register block, held until the status shows done, into a two-flop synchroniser on the core clock"
+reason = "the MBIST request level of the register block into a two-flop synchroniser on the core clock. It changes only on a CONTROL write or a fabric reset, so each level lasts at least one hclk period (2.0 ns, longer than a core period). The controller reads it as a level, to start a run and, when the run ends, to give or withhold done"
 
 [[crossing]]
 scheme = "reset"

@@ -99,21 +99,36 @@ module sgf_tb;
   logic [SCAN_CHAINS-1:0] scan_in;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  assign test_clk0 = 1'b0;
-  assign test_clk1 = 1'b0;
-  assign test_clk2 = 1'b0;
-  assign test_clk3 = 1'b0;
+  logic [3:0] test_clock;
+
+  assign test_clk0 = test_clock[0];
+  assign test_clk1 = test_clock[1];
+  assign test_clk2 = test_clock[2];
+  assign test_clk3 = test_clock[3];
   assign scan_in = '0;
 
   initial begin
+    test_clock = '0;
     test_mode = 1'b0;
     scan_en = 1'b0;
   end
 
-  // single slave on the bus, with an optional stall from another slave
+  // Single slave on the bus, with an optional stall from another slave. HREADY comes from the
+  // slave that owns the data phase, and from the always-ready default slave when no slave does,
+  // so in the first cycle after a reset it is 1 whatever ahb_readyout is.
   logic ahb_bus_wait;
+  logic ahb_data_phase_here;
   bit ahb_stall;
-  assign ahb_ready = ahb_readyout & ~ahb_bus_wait;
+  assign ahb_ready = (ahb_data_phase_here ? ahb_readyout : 1'b1) & ~ahb_bus_wait;
+
+  initial ahb_data_phase_here = 1'b0;
+
+  always @(posedge hclk) begin
+    if (hresetn !== 1'b1)
+      ahb_data_phase_here <= 1'b0;
+    else if (ahb_ready)
+      ahb_data_phase_here <= ahb_sel;
+  end
 
   mesquite_sgf dut (
     .clk(clk),
@@ -165,11 +180,12 @@ module sgf_tb;
   bit checking;
   int bench_errors;
   int bench_printed;
+  int bench_print_limit;
   longint cycle_limit;
 
   function automatic void bench_fail(string text);
     bench_errors++;
-    if (bench_printed < 40)
+    if (bench_printed < bench_print_limit)
       $display("MISMATCH cycle %0d: %s", model.cycle, text);
     bench_printed++;
   endfunction
@@ -1271,16 +1287,23 @@ module sgf_tb;
     bit check_read;
     logic [31:0] expect_data;
     logic [31:0] expect_mask;
+    bit after_reset;
   } ahb_job_t;
+
+  // wait states allowed in the data phase of the first transfer after a fabric reset
+  localparam int RESET_WAIT_LIMIT = 4;
 
   ahb_job_t ahb_queue[$];
   bit ahb_finished[int];
   logic [31:0] ahb_data[int];
   logic ahb_error[int];
+  bit ahb_first_cycle[int];
+  realtime ahb_end_time[int];
   int ahb_next_id;
   bit ahb_checking;
-  int ahb_reset_ready_delay;
+  int ahb_reset_wait_states;
   bit fabric_clock_free;
+  bit fabric_state_unknown;
 
   function automatic int ahb_submit(logic sel, logic [1:0] trans, logic write, logic [AHB_ADDR_W-1:0] addr,
                                     logic [2:0] size, logic [31:0] wdata, bit expect_error,
@@ -1300,6 +1323,7 @@ module sgf_tb;
     job.check_read = check_read;
     job.expect_data = expect_data;
     job.expect_mask = expect_mask;
+    job.after_reset = 0;
     ahb_queue.push_back(job);
     fabric_clock_idle = 0;
     return job.id;
@@ -1377,12 +1401,19 @@ module sgf_tb;
     ahb_wait(id);
   endtask
 
+  // time of the last rising edge of hclk, at which a data phase ends
+  realtime hclk_rise_time;
+
+  always @(posedge hclk)
+    hclk_rise_time = $realtime;
+
   initial begin : ahb_master
     ahb_job_t address_job;
     ahb_job_t data_job;
     bit address_busy;
     bit data_busy;
     bit ready_seen;
+    bit stall;
     logic readyout_seen;
     logic resp_seen;
     logic [31:0] rdata_seen;
@@ -1390,8 +1421,10 @@ module sgf_tb;
     int since_release;
     int idle_cycles;
     int warmup;
+    bit first_after_reset;
 
     address_busy = 0;
+    first_after_reset = 0;
     data_busy = 0;
     ready_seen = 0;
     data_cycles = 0;
@@ -1423,6 +1456,7 @@ module sgf_tb;
               ((rdata_seen & data_job.expect_mask) !== (data_job.expect_data & data_job.expect_mask)))
             bench_fail($sformatf("AHB read of %h: expected %h (mask %h), got %h",
                                  data_job.addr, data_job.expect_data, data_job.expect_mask, rdata_seen));
+          ahb_end_time[data_job.id] = hclk_rise_time;
           ahb_finished[data_job.id] = 1;
         end
         data_busy = address_busy;
@@ -1437,30 +1471,40 @@ module sgf_tb;
       else if (warmup > 0)
         warmup--;
 
-      // fabric reset once the bus is empty
+      // Fabric reset once the bus is empty. From an unknown state (power-up, test mode) the
+      // slave has until the fourth edge to enter its reset.
       if (!address_busy && !data_busy && warmup == 0 && ahb_queue.size() != 0 && ahb_queue[0].reset) begin
         ahb_job_t job;
         job = ahb_queue.pop_front();
         ahb_checking = 0;
-        hresetn = 1'b0;
         ahb_sel = 1'b0;
         ahb_trans = 2'b00;
+        hresetn = 1'b0;
         control_request = 0;
         for (int i = 0; i < job.reset_cycles; i++) begin
           if (i > 0)
             @(negedge hclk);
-          if (i >= 4 && ahb_readyout !== 1'b0)
-            bench_fail($sformatf("ahb_readyout is %b in the fabric reset (hclk cycle %0d of it)", ahb_readyout, i));
+          if ((i >= 4 || !fabric_state_unknown) && ahb_readyout !== 1'b1)
+            bench_fail($sformatf("ahb_readyout is %b in hclk cycle %0d of a %0d-cycle fabric reset, expected 1 throughout",
+                                 ahb_readyout, i, job.reset_cycles));
         end
         @(negedge hclk);
         hresetn = 1'b1;
+        fabric_state_unknown = 0;
         since_release = 0;
+        first_after_reset = 1;
+        ahb_reset_wait_states = 0;
+        ahb_checking = 1;
         ahb_finished[job.id] = 1;
         ready_seen = 0;
       end
 
-      if (!address_busy && warmup == 0 && ahb_queue.size() != 0 && !ahb_queue[0].reset) begin
+      // the master leaves its own reset at the first edge after hresetn rises
+      if (!address_busy && warmup == 0 && since_release != 0 && ahb_queue.size() != 0 && !ahb_queue[0].reset) begin
         address_job = ahb_queue.pop_front();
+        address_job.after_reset = first_after_reset;
+        ahb_first_cycle[address_job.id] = since_release == 1;
+        first_after_reset = 0;
         address_busy = 1;
       end
 
@@ -1472,7 +1516,7 @@ module sgf_tb;
         ahb_write = address_job.write;
         ahb_size = address_job.size;
       end else begin
-        ahb_sel = 1'($urandom);
+        ahb_sel = since_release == 0 ? 1'b0 : 1'($urandom);
         ahb_addr = 12'($urandom);
         ahb_trans = 2'b00;
         ahb_write = 1'($urandom);
@@ -1481,31 +1525,26 @@ module sgf_tb;
       ahb_burst = 3'($urandom);
       ahb_prot = 4'($urandom);
       ahb_wdata = (data_busy && data_job.write) ? data_job.wdata : $urandom;
-      ahb_bus_wait = ahb_stall;
+      stall = ahb_stall;
+      ahb_bus_wait = stall;
 
       // what the slave drives up to the next rising edge
       readyout_seen = ahb_readyout;
       resp_seen = ahb_resp;
       rdata_seen = ahb_rdata;
-      ready_seen = ahb_readyout === 1'b1 && !ahb_bus_wait;
-
-      if (since_release >= 0) begin
-        if (readyout_seen === 1'b1) begin
-          ahb_reset_ready_delay = since_release;
-          since_release = -1;
-          ahb_checking = 1;
-        end else if (since_release >= 4) begin
-          bench_fail($sformatf("ahb_readyout still %b at the fourth hclk edge after hresetn rose", readyout_seen));
-          since_release = -1;
-          ahb_checking = 1;
-        end else
-          since_release++;
-      end
+      // HREADY at the next rising edge, formed from this process's own copies. The ahb_ready
+      // net is not read here, because it may not yet have taken the wait just driven.
+      ready_seen = (ahb_data_phase_here ? readyout_seen === 1'b1 : 1'b1) && !stall;
 
       if (ahb_checking) begin
         if (data_busy) begin
           data_cycles++;
-          if (data_job.acts && data_job.expect_error) begin
+          if (data_job.after_reset && !data_job.expect_error && readyout_seen === 1'b0 && resp_seen === 1'b0) begin
+            ahb_reset_wait_states = data_cycles;
+            if (data_cycles > RESET_WAIT_LIMIT)
+              bench_fail($sformatf("first transfer after the fabric reset (%s of %h): ahb_readyout still 0 after %0d wait states",
+                                   data_job.write ? "write" : "read", data_job.addr, data_cycles - 1));
+          end else if (data_job.acts && data_job.expect_error) begin
             if (data_cycles == 1 && (readyout_seen !== 1'b0 || resp_seen !== 1'b1))
               bench_fail($sformatf("AHB %s of %h size %0d: first ERROR cycle expects readyout 0 resp 1, got %b %b",
                                    data_job.write ? "write" : "read", data_job.addr, data_job.size,
@@ -1524,9 +1563,14 @@ module sgf_tb;
             control_request = data_job.wdata[0];
             control_changed = 1;
           end
-        end else if (readyout_seen !== 1'b1 || resp_seen !== 1'b0)
+        end else if ((readyout_seen !== 1'b1 || resp_seen !== 1'b0) && since_release >= 0)
+          bench_fail($sformatf("ahb_readyout %b ahb_resp %b in hclk cycle %0d after hresetn rose, bus idle, expected 1 0",
+                               readyout_seen, resp_seen, since_release));
+        else if (readyout_seen !== 1'b1 || resp_seen !== 1'b0)
           bench_fail($sformatf("AHB idle data phase: expected readyout 1 resp 0, got %b %b", readyout_seen, resp_seen));
       end
+      if (since_release >= 0)
+        since_release = since_release < 8 ? since_release + 1 : -1;
 
       // stop the clock once the bus has been idle for a while
       if (!address_busy && !data_busy && ahb_queue.size() == 0 && since_release < 0 && !fabric_clock_free)
@@ -1560,7 +1604,8 @@ module sgf_tb;
     core_clock_hold = 0;
     fabric_clock_hold = 0;
     fabric_clock_idle = 0;
-    ahb_reset_ready_delay = -1;
+    ahb_reset_wait_states = 0;
+    fabric_state_unknown = 1;
     core_reset_drive = 1;
     rst_n = 1'b0;
     lane_req_valid = '0;
@@ -2161,6 +2206,7 @@ module sgf_tb;
     drain();
     run_traffic(300);
     commit_all();
+    mbist_aborts();
   endtask
 
   task automatic test_squash_full();
@@ -2347,6 +2393,7 @@ module sgf_tb;
     mbist_run(expect_status, 1);
     run_traffic(200);
     commit_all();
+    mbist_late_clears(expect_status);
   endtask
 
   task automatic test_sram_bypass();
@@ -2418,6 +2465,8 @@ module sgf_tb;
       drain();
     end
 
+    // the window sweeps run after test mode and both resets
+    shift_and_capture();
     sweep_window(1, 0);
     sweep_window(2, 0);
     sweep_window(2, 1);
@@ -2536,7 +2585,7 @@ module sgf_tb;
       stim.traffic_cycle();
       tick();
     end
-    $display("bench: ahb_readyout rose %0d hclk cycles after hresetn", ahb_reset_ready_delay);
+    $display("bench: the first transfer after the fabric reset took %0d wait states", ahb_reset_wait_states);
     run_traffic(100);
     commit_all();
     drain();
@@ -2582,6 +2631,7 @@ module sgf_tb;
     run_traffic(150);
     commit_all();
     drain();
+    fabric_reset_sequences();
   endtask
 
   task automatic test_ahb();
@@ -2654,6 +2704,449 @@ module sgf_tb;
       bench_fail("STATUS never showed busy");
     bus_write(REG_CONTROL, 32'h0);
     poll_status(32'h7, 32'h0, status, busy_seen);
+    run_traffic(100);
+    commit_all();
+  endtask
+
+  // fabric reset checks
+  function automatic void expect_first_cycle(int id, string what);
+    if (!ahb_first_cycle.exists(id) || !ahb_first_cycle[id])
+      bench_fail($sformatf("bench: %s was not in the first hclk cycle after hresetn rose", what));
+  endfunction
+
+  task automatic wait_lanes(logic [LANES-1:0] value, int limit, output bit seen);
+    int n;
+    n = 0;
+    while (lane_req_ready !== value && n < limit) begin
+      tick();
+      n++;
+    end
+    seen = lane_req_ready === value;
+  endtask
+
+  // a CONFIG read in the first cycle after the reset, and a CONTROL read right behind it
+  task automatic first_cycle_read(int length);
+    int config_id;
+    int control_id;
+    void'(ahb_submit_reset(length));
+    config_id = ahb_submit(1'b1, 2'b10, 1'b0, REG_CONFIG, 3'd2, '0, 0, 0, '0, '0);
+    control_id = ahb_submit(1'b1, 2'b10, 1'b0, REG_CONTROL, 3'd2, '0, 0, 0, '0, '0);
+    ahb_wait(control_id);
+    expect_first_cycle(config_id, "the CONFIG read");
+    if (ahb_error[config_id] !== 1'b0 || ahb_data[config_id] !== 32'h0804_0804)
+      bench_fail($sformatf("CONFIG read in the first hclk cycle after a %0d-cycle fabric reset: got %h resp %b, expected 08040804 OKAY",
+                           length, ahb_data[config_id], ahb_error[config_id]));
+    if (ahb_error[control_id] !== 1'b0 || ahb_data[control_id] !== 32'h0)
+      bench_fail($sformatf("CONTROL read right behind the first transfer after a fabric reset: got %h resp %b, expected 00000000 OKAY",
+                           ahb_data[control_id], ahb_error[control_id]));
+  endtask
+
+  // a write of 1 to CONTROL in the first cycle after the reset sets it and starts a run
+  task automatic first_cycle_write(int length, output bit started);
+    int write_id;
+    int read_id;
+    void'(ahb_submit_reset(length));
+    write_id = ahb_submit(1'b1, 2'b10, 1'b1, REG_CONTROL, 3'd2, 32'h1, 0, 0, '0, '0);
+    read_id = ahb_submit(1'b1, 2'b10, 1'b0, REG_CONTROL, 3'd2, '0, 0, 0, '0, '0);
+    ahb_wait(read_id);
+    expect_first_cycle(write_id, "the CONTROL write");
+    if (ahb_error[write_id] !== 1'b0)
+      bench_fail($sformatf("CONTROL write in the first hclk cycle after a %0d-cycle fabric reset: ERROR response", length));
+    if (ahb_error[read_id] !== 1'b0 || ahb_data[read_id] !== 32'h1)
+      bench_fail($sformatf("CONTROL read right behind a write of 1 in the first hclk cycle after a %0d-cycle fabric reset: got %h resp %b, expected 00000001 OKAY",
+                           length, ahb_data[read_id], ahb_error[read_id]));
+    wait_lanes('0, 40, started);
+    if (!started)
+      bench_fail($sformatf("no memory BIST run after a write of 1 to CONTROL in the first hclk cycle after a %0d-cycle fabric reset: lane_req_ready %b",
+                           length, lane_req_ready));
+  endtask
+
+  // STATUS read back to back from the first cycle after a fabric reset, while a run holds the lanes
+  task automatic status_after_reset(int hold_cycles, int length);
+    int ids[$];
+    ticks(hold_cycles);
+    void'(ahb_submit_reset(length));
+    for (int k = 0; k < 6; k++)
+      ids.push_back(ahb_submit(1'b1, 2'b10, 1'b0, REG_STATUS, 3'd2, '0, 0, 0, '0, '0));
+    ahb_wait(ids[$]);
+    expect_first_cycle(ids[0], "the first STATUS read");
+    if (lane_req_ready !== '0)
+      bench_fail("bench: the lanes were released before the STATUS reads after the fabric reset ended");
+    foreach (ids[k])
+      if (ahb_error[ids[k]] !== 1'b0 || ahb_data[ids[k]] !== 32'h1)
+        bench_fail($sformatf("STATUS read %0d of 6 after a %0d-cycle fabric reset %0d cycles into a run's lane hold: got %h resp %b, expected 00000001 (busy)",
+                             k + 1, length, hold_cycles, ahb_data[ids[k]], ahb_error[ids[k]]));
+  endtask
+
+  task automatic fabric_reset_sequences();
+    int holds[4] = '{20, 70, 130, 190};
+    logic [31:0] status;
+    bit busy_seen;
+    bit seen;
+
+    // resets with no transfer, the lanes busy
+    stim.build_hot_addresses(2, 5);
+    stim.traffic.max_in_flight = 16;
+    for (int length = 4; length <= 10; length++) begin
+      run_traffic(25);
+      fabric_reset(length);
+    end
+    commit_all();
+    drain();
+
+    // transfers in the first cycle after the reset
+    for (int length = 4; length <= 8; length++)
+      first_cycle_read(length);
+    foreach (holds[i]) begin
+      first_cycle_write(4 + i, seen);
+      if (!seen) begin
+        bus_write(REG_CONTROL, 32'h1);
+        wait_lanes('0, 40, seen);
+        if (!seen)
+          bench_fail("memory BIST run did not hold the lanes");
+      end
+      status_after_reset(holds[i], 8 - i);
+      wait_lanes('1, 1200, seen);
+      ticks(20);
+      poll_status(32'hffff_ffff, 32'h0, status, busy_seen);
+      run_traffic(60);
+      commit_all();
+      drain();
+    end
+  endtask
+
+  // hclk restarted at a set offset after a rising edge of clk, the bus idle
+  real fabric_phase_anchor;
+
+  task automatic set_fabric_phase(real offset);
+    fabric_clock_hold = 1;
+    wait (hclk === 1'b0);
+    #(3.0);
+    @(posedge clk);
+    #(offset);
+    fabric_phase_anchor = $realtime;
+    fabric_clock_hold = 0;
+    tick();
+  endtask
+
+  // A run whose request is cleared once it holds the lanes, by a write of 0 or by a fabric reset.
+  // STATUS is read in every hclk cycle from then until well after the lanes are released.
+  task automatic abort_run(int index, bit by_reset, real offset);
+    int ids[$];
+    int n;
+    int released;
+    bit seen;
+    bit busy_seen;
+    bit idle_seen;
+    real release_phase;
+    string cause;
+
+    cause = by_reset ? "a fabric reset" : "a write of 0";
+    set_fabric_phase(offset);
+    bus_write(REG_CONTROL, 32'h1);
+    wait_lanes('0, 40, seen);
+    if (!seen) begin
+      bench_fail($sformatf("abort run %0d: the run did not hold the lanes", index));
+      return;
+    end
+    if (by_reset)
+      void'(ahb_submit_reset(4 + index % 5));
+    else
+      void'(ahb_submit(1'b1, 2'b10, 1'b1, REG_CONTROL, 3'd2, 32'h0, 0, 0, '0, '0));
+
+    n = 0;
+    released = -1;
+    while ((released < 0 || n < released + 40) && n < 1500) begin
+      while (ahb_queue.size() < 2)
+        ids.push_back(ahb_submit(1'b1, 2'b10, 1'b0, REG_STATUS, 3'd2, '0, 0, 0, '0, '0));
+      tick();
+      n++;
+      if (released < 0 && lane_req_ready === '1) begin
+        released = n;
+        release_phase = $realtime - period_ns / 2.0 - fabric_phase_anchor;
+        release_phase = release_phase - 2.0 * $floor(release_phase / 2.0);
+      end
+    end
+    ahb_wait(ids[$]);
+    if (released < 0)
+      bench_fail($sformatf("abort run %0d: the lanes were never released", index));
+    $display("bench: abort run %0d, request cleared by %s, hclk %.2f ns after clk, lanes released %.2f ns after an hclk edge, %0d STATUS reads",
+             index, cause, offset, release_phase, ids.size());
+
+    busy_seen = 0;
+    idle_seen = 0;
+    foreach (ids[k]) begin
+      logic [31:0] value;
+      value = ahb_data[ids[k]];
+      if (ahb_error[ids[k]] !== 1'b0 || (value !== 32'h0 && value !== 32'h1))
+        bench_fail($sformatf("abort run %0d (cleared by %s): STATUS read %0d gave %h resp %b, only busy or 0 may show once the request is cleared",
+                             index, cause, k, value, ahb_error[ids[k]]));
+      else if (value === 32'h1 && idle_seen)
+        bench_fail($sformatf("abort run %0d: STATUS read %0d shows busy again after 00000000", index, k));
+      if (value === 32'h1)
+        busy_seen = 1;
+      else if (value === 32'h0 && busy_seen)
+        idle_seen = 1;
+    end
+    if (!busy_seen || ahb_data[ids[$]] !== 32'h0)
+      bench_fail($sformatf("abort run %0d: STATUS did not go from busy to 00000000 (busy seen %b, last %h)",
+                           index, busy_seen, ahb_data[ids[$]]));
+    ticks(20);
+  endtask
+
+  task automatic mbist_aborts();
+    bit clock_was_free;
+    clock_was_free = fabric_clock_free;
+    fabric_clock_free = 1;
+    fabric_clock_idle = 0;
+    stim.build_hot_addresses(2, 5);
+    stim.traffic.max_in_flight = 16;
+    // six hclk phases, the two ways of clearing taking turns
+    for (int run = 0; run < 6; run++) begin
+      run_traffic(20);
+      drain();
+      abort_run(run, run % 2, 0.1 + 0.27 * real'(run));
+    end
+    run_traffic(100);
+    commit_all();
+    fabric_clock_free = clock_was_free;
+  endtask
+
+  // A failing run whose request is cleared by a write of 0 near the release of the lanes. The
+  // write's data phase is planned to end the given number of core cycles after the release, or
+  // before it when negative. STATUS is read in every hclk cycle from 22 core cycles before the
+  // release until 40 after it.
+  task automatic late_clear_run(int index, int after, real phase, logic [31:0] finished, ref longint length);
+    int ids[$];
+    int clear_id;
+    int stage;
+    int busy_reads;
+    int finished_reads;
+    longint hold_cycle;
+    longint released;
+    realtime release_time;
+    real margin;
+    bit seen;
+    bit standing;
+    bit required;
+
+    bus_write(REG_CONTROL, 32'h1);
+    wait_lanes('0, 40, seen);
+    if (!seen) begin
+      bench_fail($sformatf("late clear run %0d: the run did not hold the lanes", index));
+      return;
+    end
+    hold_cycle = model.cycle;
+
+    // hclk stops during the run and restarts at the given phase
+    fabric_clock_free = 0;
+    while (model.cycle < hold_cycle + length - 35)
+      tick();
+    fabric_clock_hold = 1;
+    fabric_clock_free = 1;
+    fabric_clock_idle = 0;
+    set_fabric_phase(phase);
+
+    // status synchronisers catch up before the first read
+    while (model.cycle < hold_cycle + length - 22)
+      tick();
+
+    // the write's data phase ends about six core cycles after it is queued
+    clear_id = -1;
+    released = -1;
+    while (released < 0 || model.cycle < released + 40) begin
+      if (clear_id < 0 && model.cycle >= hold_cycle + length + after - 6)
+        clear_id = ahb_submit(1'b1, 2'b10, 1'b1, REG_CONTROL, 3'd2, 32'h0, 0, 0, '0, '0);
+      while (ahb_queue.size() < 2)
+        ids.push_back(ahb_submit(1'b1, 2'b10, 1'b0, REG_STATUS, 3'd2, '0, 0, 0, '0, '0));
+      tick();
+      if (released < 0 && lane_req_ready === '1) begin
+        released = model.cycle;
+        release_time = $realtime - period_ns / 2.0;
+      end
+      if (model.cycle > hold_cycle + 1500)
+        break;
+    end
+    if (clear_id < 0)
+      clear_id = ahb_submit(1'b1, 2'b10, 1'b1, REG_CONTROL, 3'd2, 32'h0, 0, 0, '0, '0);
+    ahb_wait(ids[$]);
+    ahb_wait(clear_id);
+    if (released < 0) begin
+      bench_fail($sformatf("late clear run %0d: the lanes were never released", index));
+      return;
+    end
+    length = released - hold_cycle;
+
+    // The core takes the clear within three of its cycles, so only a clear that ends less than
+    // three cycles before the release may leave a finished run. Done stands from the release
+    // until the core takes the clear, which a clear 8 or more cycles after the release leaves
+    // up for longer than the four hclk cycles that STATUS may lag.
+    margin = (ahb_end_time[clear_id] - release_time) / period_ns;
+    standing = margin > -3.0;
+    required = margin >= 8.0;
+
+    stage = 0;
+    busy_reads = 0;
+    finished_reads = 0;
+    foreach (ids[k]) begin
+      logic [31:0] value;
+      value = ahb_data[ids[k]];
+      if (ahb_error[ids[k]] !== 1'b0 || !(value === 32'h1 || value === 32'h0 || (standing && value === finished))) begin
+        bench_fail($sformatf("late clear run %0d (clear %.2f core cycles after the release): STATUS read %0d gave %h resp %b, expected 00000001, 00000000%s",
+                             index, margin, k, value, ahb_error[ids[k]], standing ? $sformatf(" or %h", finished) : ""));
+        stage = 4;
+      end else if (value === 32'h1) begin
+        busy_reads++;
+        if (stage != 0)
+          bench_fail($sformatf("late clear run %0d: STATUS read %0d shows busy again after the run", index, k));
+      end else if (value === finished) begin
+        finished_reads++;
+        if (stage == 3)
+          bench_fail($sformatf("late clear run %0d: STATUS read %0d shows done again after it had cleared", index, k));
+        stage = stage < 2 ? 2 : stage;
+      end else if (stage == 2) begin
+        stage = 3;
+      end else if (stage == 0) begin
+        stage = 1;
+      end
+    end
+    $display("bench: late clear run %0d, hclk %.2f ns after clk, clear %.2f core cycles after the release, %0d STATUS reads, %0d busy, %0d done",
+             index, phase, margin, ids.size(), busy_reads, finished_reads);
+    if (ahb_data[ids[0]] !== 32'h1)
+      bench_fail($sformatf("late clear run %0d: first STATUS read gave %h, expected busy 00000001", index, ahb_data[ids[0]]));
+    if (ahb_data[ids[$]] !== 32'h0)
+      bench_fail($sformatf("late clear run %0d: last STATUS read gave %h, expected 00000000", index, ahb_data[ids[$]]));
+    if (required && finished_reads == 0)
+      bench_fail($sformatf("late clear run %0d: clear %.2f core cycles after the release, STATUS never showed %h",
+                           index, margin, finished));
+  endtask
+
+  // clears from 12 core cycles before the release to 12 after it, each at another hclk phase
+  task automatic mbist_late_clears(logic [31:0] finished);
+    int offsets[6] = '{-12, -4, -2, 0, 3, 12};
+    longint length;
+    bit clock_was_free;
+    clock_was_free = fabric_clock_free;
+    // with the lanes empty the run starts DRAIN_CYCLES after the hold
+    length = model.mbist_release_cycle - model.mbist_start_cycle + DRAIN_CYCLES;
+    drain();
+    foreach (offsets[i])
+      late_clear_run(i, offsets[i], 0.05 + 0.2 * real'((i * 5) % 6), finished, length);
+    fabric_clock_free = clock_was_free;
+  endtask
+
+  // shift and capture with the functional clocks stopped, arbitrary data at every input
+  task automatic scramble_inputs();
+    for (int l = 0; l < LANES; l++) begin
+      request_t junk;
+      junk = stim.junk_request();
+      lane_req_valid[l] = 1'($urandom);
+      lane_req_store[l] = junk.store;
+      lane_req_addr[ADDR_W*l +: ADDR_W] = junk.addr;
+      lane_req_mask[MASK_W*l +: MASK_W] = junk.mask;
+      lane_req_data[DATA_W*l +: DATA_W] = junk.data;
+      lane_req_age[SSN_W*l +: SSN_W] = junk.age;
+      lane_req_tag[LANE_TAG_W*l +: LANE_TAG_W] = junk.tag;
+    end
+    commit_valid = 1'($urandom);
+    commit_ssn = 7'($urandom);
+    squash_valid = 1'($urandom);
+    squash_ssn = 7'($urandom);
+    ahb_sel = 1'($urandom);
+    ahb_addr = 12'($urandom);
+    ahb_trans = 2'($urandom);
+    ahb_write = 1'($urandom);
+    ahb_size = 3'($urandom);
+    ahb_wdata = $urandom;
+  endtask
+
+  // group g rises at 2.5 g ns and falls 5 ns later in each 10 ns period
+  task automatic shift_periods(int periods);
+    for (int step = 0; step < 4 * periods + 2; step++) begin
+      test_clock[(step + 2) % 4] = 1'b0;
+      if (step < 4 * periods)
+        test_clock[step % 4] = 1'b1;
+      #(1.25);
+      scramble_inputs();
+      #(1.25);
+    end
+  endtask
+
+  // an idle period in which scan_en falls, one group pulsed per cycle, an idle period to shift again
+  task automatic capture_cycles(int cycles, bit shift_after);
+    #(5.0);
+    scan_en = 1'b0;
+    #(5.0);
+    for (int c = 0; c < cycles; c++) begin
+      test_clock[c % 4] = 1'b1;
+      #(5.0);
+      test_clock[c % 4] = 1'b0;
+      scramble_inputs();
+      #(5.0);
+    end
+    #(5.0);
+    scan_en = shift_after;
+    #(5.0);
+  endtask
+
+  task automatic test_mode_patterns(int patterns);
+    int reset_id;
+    checking = 0;
+    ahb_checking = 0;
+    core_clock_hold = 1;
+    fabric_clock_hold = 1;
+    wait (clk === 1'b0 && hclk === 1'b0);
+    #(3.0);
+    test_mode = 1'b1;
+    #(2.0);
+    scan_en = 1'b1;
+    #(2.0);
+    for (int pattern = 0; pattern < patterns; pattern++) begin
+      shift_periods(40);
+      capture_cycles(6, pattern + 1 < patterns);
+    end
+
+    // back to func with both domains in reset
+    lane_req_valid = '0;
+    commit_valid = 1'b0;
+    squash_valid = 1'b0;
+    ahb_sel = 1'b0;
+    ahb_trans = 2'b00;
+    core_reset_drive = 1;
+    rst_n = 1'b0;
+    #(2.0);
+    test_mode = 1'b0;
+    #(2.0);
+    stim.processor_reset();
+    fabric_state_unknown = 1;
+    reset_id = ahb_submit_reset(8);
+    core_clock_hold = 0;
+    fabric_clock_hold = 0;
+    ticks(8);
+    model.reset_held();
+    checking = 1;
+
+    // The core leaves its reset only after the fabric reset, because a request bit that the
+    // capture cycles left in CONTROL would otherwise start a run that nothing asked for.
+    ahb_wait(reset_id);
+    ticks(4);
+    core_reset_exit();
+  endtask
+
+  task automatic shift_and_capture();
+    stim.build_hot_addresses(2, 5);
+    stim.traffic.max_in_flight = 20;
+    for (int round = 0; round < 2; round++) begin
+      run_traffic(200);
+      test_mode_patterns(2);
+      bus_check(REG_CONFIG, 32'h0804_0804);
+      bus_check(REG_CONTROL, 32'h0);
+      bus_check(REG_STATUS, 32'h0);
+      run_traffic(300);
+      commit_all();
+      drain();
+    end
+    mbist_run(32'h0000_0002, 1);
     run_traffic(100);
     commit_all();
   endtask
@@ -2811,6 +3304,8 @@ module sgf_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     cycle_limit = 20000;
+    bench_print_limit = 40;
+    void'($value$plusargs("print_limit=%d", bench_print_limit));
 
     // the workload keeps the fabric clock running, so that its activity stands for power
     fabric_clock_free = test_name == "workload";
