@@ -138,7 +138,9 @@ needs after the output leaves the block.
 The lane budgets are large because each lane generates its addresses before
 the port and merges the forwarded bytes after it within its own cycle. The
 response has no ready, so the lane must take it in the cycle in which it
-appears.
+appears. Bytes with ``lane_rsp_mask`` 0 are taken from memory, which must
+then hold every store whose commit was presented no later than the lookup's
+live sample, cycle r - 7.
 
 
 Scan chains and groups
@@ -202,8 +204,9 @@ Bring-up runs in this order:
 
 1. Start ``clk`` and ``hclk`` with ``test_mode`` and ``scan_en`` at 0, and
    hold ``rst_n`` and ``hresetn`` low.
-2. Release both resets. ``lane_req_ready`` rises within four ``clk`` edges
-   and ``ahb_readyout`` within four ``hclk`` edges.
+2. Release both resets. ``lane_req_ready`` rises within four ``clk`` edges.
+   The fabric side takes transfers from the first ``hclk`` cycle after
+   ``hresetn`` rises, as the interface specification gives under Resets.
 3. Read CONFIG (offset 0x000) to check the build (0x0804_0804 at four ways).
 4. Write 1 to CONTROL (0x004), poll STATUS (0x008) until done (bit 1) is 1,
    read fail (bit 2) and the per-bank fail bits (15:8), and write 0 to

@@ -542,6 +542,10 @@ Where requests meet
        STATUS
      - The order is free within the synchroniser delay of two to three
        cycles of the receiving clock, because the clocks are asynchronous.
+       STATUS shows a change of the core's status in every read whose
+       address phase ends four or more ``hclk`` cycles after the change,
+       and in none that ends less than two cycles after it. A read that
+       waits out a fabric reset counts from the end of its wait.
 
 No other request can meet another on an address or a resource in a way that
 the model above does not decide.
@@ -566,7 +570,8 @@ rules:
 * The inserts of a store that is older than a lookup are accepted before the
   lookup, or the lookup does not see them.
 * After a core reset the first store has SSN 0, and ``commit_valid`` and
-  ``squash_valid`` stay 0 until ``lane_req_ready`` has been 1.
+  ``squash_valid`` stay 0 until the first cycle in which ``lane_req_ready``
+  is 1, and may be presented in that cycle.
 
 
 Registers
@@ -633,7 +638,8 @@ CONTROL:
      - meaning
    * - 0
      - mbist_request
-     - 1 requests a memory BIST run. Writing 0 clears done and fail.
+     - 1 requests a memory BIST run. Writing 0 clears done and fail. A
+       level: writing 1 while it is 1 has no effect.
    * - 31:1
      -
      - read as 0, writes ignored
@@ -655,13 +661,13 @@ STATUS:
      - the run has finished, until mbist_request returns to 0
    * - 2
      - fail
-     - some array miscompared during the run, valid with done
+     - some array miscompared during the run, 0 while done is 0
    * - 7:3
      -
      - 0
    * - 15:8
      - bank_fail
-     - bit 8 + b is 1 when bank b miscompared, valid with done
+     - bit 8 + b is 1 when bank b miscompared, 0 while done is 0
    * - 31:16
      -
      - 0
@@ -688,7 +694,9 @@ following data phase, as usual for AHB-Lite.
      - ERROR in two cycles, nothing written. In the first cycle
        ``ahb_readyout`` is 0 and ``ahb_resp`` 1, in the second both are 1.
 
-``ahb_rdata`` has a meaning only in the data phase of an OKAY read. A read
+``ahb_rdata`` has a meaning only in the data phase of an OKAY read. The
+first transfer after a fabric reset can have wait states, as given under
+`Resets`_. A read
 returns the effect of every earlier write, including a write in the
 immediately preceding transfer.
 
@@ -718,9 +726,15 @@ than such a store replays until it commits or is squashed. Commits and
 squashes are taken normally during the run. An insert held at a lane port
 during the run is accepted afterwards like any other.
 
+``lane_req_ready`` is 0 from the fifth rising edge of ``clk`` after the data
+phase of the CONTROL write at the latest, or from the twelfth after an
+earlier run released the lanes, whichever is later.
+
 Once the lanes are held, the run completes even if mbist_request is cleared.
-Done and fail are then cleared when the run ends. A new run can be requested
-only after done and fail have been cleared.
+Done and fail are then cleared when the run ends. A request cleared before
+the lanes are held may start a run, which then completes with done and fail
+clear, or none. A new run can be requested only after done and fail have
+been cleared.
 
 
 Resets
@@ -751,10 +765,12 @@ Core reset (``rst_n`` low):
 Fabric reset (``hresetn`` low):
 
 * The fabric logic enters reset no later than the fourth rising edge of
-  ``hclk`` after ``hresetn`` falls. From that edge ``ahb_readyout`` is 0
-  until the reset ends, so no transfer is taken. It rises no later than the fourth rising edge of ``hclk`` after
-  ``hresetn`` rises, and the first transfer after it is served normally.
-* CONTROL is cleared. The lanes, the live set and the banks are not affected.
+  ``hclk`` after ``hresetn`` falls. ``ahb_readyout`` is 1 during the reset,
+  and every transfer from the first cycle after ``hresetn`` rises is served
+  normally. A transfer whose address phase ends while the fabric logic is
+  still in reset is served with one or two wait states.
+* CONTROL is cleared. STATUS keeps showing the core's status. The lanes, the
+  live set and the banks are not affected.
 * A run that already holds the lanes completes and releases them. Its done
   and fail clear when it ends, because the request is 0.
 

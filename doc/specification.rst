@@ -732,7 +732,7 @@ shift simulation checks the exact bit count of every chain. A link between
 the ``hclk`` and ``clk`` trees inside group 0 is timed in shift and capture
 like any other path.
 
-Every flop is a scan flop with a synchronous reset. ``rst_n`` and ``hresetn``
+Every flop is a scan flop, and every reset is synchronous. ``rst_n`` and ``hresetn``
 are asynchronous inputs, each taken through a two-flop synchroniser on its
 own clock, and the banks get the synchronised core reset. Clock gates are
 inserted at synthesis, and every ``sgf_clock_gate`` has its test enable on
@@ -768,7 +768,9 @@ control and the test ports. The outline follows from these sizes:
      - 241 um
 
 The remaining 2 um and 9 um are edge margin, and the ratio is 490 / 250,
-about 2:1.
+about 2:1. The columns stand on one pitch, the bank's width plus 12 um
+rounded down to the bank grid of 0.432 um, so no channel is wider than
+12 um.
 
 The upper banks are placed R0 with their ports on their south edge and the
 lower banks MX, so every bank faces the spine. The live set sits in the
@@ -1053,3 +1055,27 @@ Changes after the freeze:
        and from all ones the bank's checks fired before reset had acted,
        because the reset copy that the top sends each bank starts at any
        value (0 of 24 runs passed)
+   * - ``sgf_regs``
+     - ``ahb_readyout`` is 1 during the fabric reset; a transfer whose
+       address phase comes while the synchronised reset is still low waits
+       in its data phase and is then served; the status synchronisers are
+       left out of the fabric reset; fail and bank_fail read 0 while done
+       is 0
+     - testbench checks of the AHB-Lite reset rule: ``ahb_readyout`` was 0
+       during the reset, a CONFIG read in the first cycle after ``hresetn``
+       rose returned 0 with OKAY, a CONTROL write there was lost, and the
+       first STATUS read after the reset showed busy 0 during a run
+   * - ``sgf_mbist_ctrl``
+     - done is set only for a run whose request still stands at its end,
+       and stays up for at least three core cycles and until the request
+       falls
+     - testbench check of a run whose request was cleared once the lanes
+       were held: STATUS showed done for one read in 5 of 6 such runs
+   * - ``mesquite_sgf``, ``sgf_bank``, ``sgf_way_state``, ``sgf_window``,
+       ``sgf_lane_port``, ``sgf_live_set``, ``sgf_req_xbar``
+     - ``test_mode`` clears each module's reset-seen flag, so the assertions
+       apply in func from the first core reset after a test mode; no logic
+       changes
+     - testbench run in shift mode: the window's check of distinct entries
+       stopped the simulation, because ``scan_en`` holds the entries' clock
+       gates open
