@@ -12,20 +12,25 @@ and the scan clocking of four staggered groups.
 
 ![placement of the top level](runs/mesquite_sgf_place.png)
 
-The design is not signed off at the top. Both levels have been rebuilt from
-an empty build folder by the steps of `make signoff` and run through every
-group of the sign-off command in all three modes (run record "Rebuild by
-make signoff"). The bank is signed off: `SIGNOFF PASS sgf_bank`, 27 groups
-(`--record`). The top, after an ECO round on its routed database,
-useful-skew delay stages on the clocks of the registers that still missed
-on lane-port inputs, and a second round, meets setup and hold in every mode
-and corner (func setup +4.8 ps at SS, hold +1.8 ps at the least); its run
-ended `SIGNOFF FAIL` on clocks (port skew 71.8 ps against 62.5 ps on 16
-port registers, clock-pin slew 62.0 ps against 60 ps at TT on 4 pins),
-electrical (one pin at 338 ps against 320 ps) and a pending row for slack
-that no longer covered a failure. Those two items now stand in
-`signoff/pending`, and the slack row is removed. DRC, LVS, routing, IR,
-levels and the gate-level runs pass.
+The design is not signed off. This commit carries repairs of the register
+block and of the MBIST status, the assertions' test-mode gating, a bank
+floorplan that starts at 53% utilisation and a top floorplan with its
+columns on one pitch (specification, RTL freeze; run record "Register-block
+repair and the 53% bank"). No layout of this commit has reached sign-off:
+a run from an empty build folder has taken the bank through its global
+route (62.1% utilisation) and detailed route (0 violations) into its ECO
+rounds. The top has not been laid out on the new bank.
+
+Layout figures in the table below that cite the run record "Rebuild by make
+signoff" are of the last complete layout, built at commit 0c557d4 from the
+RTL before these repairs, with a bank that started at 41.5% and top channels
+of up to 12.204 um. There the bank was signed off (`SIGNOFF PASS sgf_bank`,
+27 groups, `--record`) and the top met setup and hold in every mode and
+corner (func setup +4.8 ps at SS, hold +1.8 ps at the least) but ended
+`SIGNOFF FAIL` on clocks (port skew 71.8 ps against 62.5 ps on 16 port
+registers, clock-pin slew 62.0 ps against 60 ps at TT on 4 pins) and
+electrical (one pin at 338 ps against 320 ps). DRC, LVS, routing, IR,
+levels and the gate-level runs passed there.
 The RTL is frozen (specification, RTL freeze).
 
 ## Targets and results
@@ -45,8 +50,10 @@ The RTL is frozen (specification, RTL freeze).
 | scan shift and MBIST pass on the final netlist | scan shift and capture with no unknown flop and the four-state reset pass on both final netlists (bank 8 patterns, 152 s; top with all eight banks, 104 chains, 2 patterns, 503 s); the sign-off command's gate-level runs, MBIST among them, pass 24 of 24 on each level | `make gatesim-scan-top gatesim-reset-top gatesim-scan-bank gatesim-reset-bank`; `signoff run` (Rebuild by make signoff) |
 | sign-off of both levels in all three modes | bank SIGNOFF PASS, 27 groups. Top SIGNOFF FAIL, 26 groups pass (among them slack, DRC, LVS, routing, IR, levels, gatesim); clocks and electrical fail and stand in `signoff/pending`, and the slack group failed only on its pending row, since removed | `signoff run signoff/sgf_bank.toml --record` and `signoff run signoff/mesquite_sgf.toml --record` (Rebuild by make signoff) |
 | flat timing across the hierarchy, every mode, SS and FF | final top, both final netlists with the sign-off's SPEF files: func SS -36.8 ps on paths from `head_wait` registers into `u_bank7`'s registers (fail; the earlier top read -3.0 ps); func FF, capture and shift pass | own check `check-flat` (Rebuild by make signoff) |
-| coverage 90% of lines and branches | bank 100% and 100%, top 99.7% and 99.4% | `signoff run ... --only coverage` |
-| mutants 26 of 30 and 14 of 20 in control logic | top 28 of 30 and 19 of 20, bank 28 of 30 and 19 of 20 | `signoff run ... --only mutants` at each level |
+| coverage 90% of lines and branches | this commit: bank 100% and 100%, top 99.1% and 99.1% | `signoff run ... --only coverage` on each level (Register-block repair and the 53% bank) |
+| mutants 26 of 30 and 14 of 20 in control logic | this commit: top 28 of 30 and 19 of 20; bank 28 of 30 and 19 of 20 in an earlier run (the bank's logic is unchanged since, its assertions aside, which mutants leave out) | `signoff run ... --only mutants` at each level |
+| banks at 53% starting utilisation | this commit: 53.4% at the floorplan (core 96.98 x 97.20 um), 56.1% after placement. Last complete layout: 41.5% (miss, `signoff/pending`), because the floorplan counted the SRAMs with their halos | bank run of this commit (Register-block repair and the 53% bank) |
+| channels between banks at most 12 um | this commit: 11.880 um, every channel (top floorplan on the bank's outline). Last complete layout: 11.772, 12.204 and 12.204 um (miss, `signoff/pending`) | floorplan rule check `make top-check-floorplan` (Register-block repair and the 53% bank) |
 
 ## Status
 
@@ -55,10 +62,10 @@ documents, the design review table (DR-1 to DR-12 and the later reviews), the
 constraints of both levels in `func`, `capture` and `shift`, the frozen RTL
 (with the changes listed in the specification's RTL freeze section), the
 self-checking testbench with its reference model (twelve runs), the protocol
-models, and the flow of both levels from synthesis to GDS. Both levels have
-been routed to GDS and through every group of the sign-off command. The
-project's own checks are in place and each was seen failing on a bad input:
-SLVT share, hold buffer area, scan chains and groups, group spacing in
+models, and the flow of both levels from synthesis to GDS. Both levels of the
+last complete layout (commit 0c557d4) were routed to GDS and run through every
+group of the sign-off command. The project's own checks are in place and each
+was seen failing on a bad input: floorplan rules, SLVT share, hold buffer area, scan chains and groups, group spacing in
 shift, flat timing across the hierarchy, shift-mode IR drop with IR maps,
 the scan shift and capture simulation and the four-state reset simulation.
 
@@ -70,23 +77,26 @@ views and sign-off in the first, the top's ECO rounds, final database, GDS
 and sign-off, the own checks, the gate-level simulations and the IR checks
 in the second. The script as one command has not yet run end to end.
 
-Open, with the cause of each in the run record "Rebuild by make signoff"
-and a row each in `signoff/pending`:
+Open (the figures of the misses stand in `signoff/pending`):
 
-- Top, clocks: port skew in func at SS 71.8 ps at `head_age[25]_reg/CLK`
-  against 62.5 ps (16 of 1,529 port registers, all late and none of them
-  among the pushed ones), and clock-pin slew at TT 62.0 ps against 60 ps at
-  `tail_slot[4]_reg/CLK` (4 pins). The rebuilt tree left 22 port registers
-  outside 45 ps of the mean from its route on; the flow has no repair of a
-  routed tree's leaves beyond threshold swaps, which kept none.
-- Top, electrical: one pin over the 0.32 ns slew limit at SS,
-  `_11981_/Y` at 0.338 ns, left over by the second round's slew repair.
-- Flat timing (own check): func SS -36.8 ps on paths from the top's
-  `head_wait` registers into `u_bank7`'s registers, which the bank's views
-  pass at the top; the second round's bank-input pass left 38 inputs under
-  their margin (`flow/mesquite_sgf/bank_inputs.tcl`).
-- The lane-port setup at SS, missed by 3.1 ps on the earlier top after
-  three attempts, is met on the rebuilt one (+4.8 ps) by a fifth attempt,
+- The layout of this commit: the bank and then the top run from an empty
+  build folder (run record "Register-block repair and the 53% bank"), and
+  the sign-off command on each.
+- Bank utilisation and top channels: met by the flow at this commit, missed
+  in the last complete layout (41.5% against 53%, channels of 12.204 um).
+- Top, clocks, in the last complete layout (run record "Rebuild by make
+  signoff"): port skew in func at SS 71.8 ps at `head_age[25]_reg/CLK`
+  against 62.5 ps (16 of 1,529 port registers, all late, on three clock
+  leaves that each add 37 to 39 ps), and clock-pin slew at TT 62.0 ps
+  against 60 ps at `tail_slot[4]_reg/CLK` (4 pins). The flow has no repair
+  of a routed tree's leaves beyond threshold swaps.
+- Top, electrical, in the last complete layout: one pin over the 0.32 ns
+  slew limit at SS, `_11981_/Y` at 0.338 ns.
+- Flat timing (own check), in the last complete layout: func SS -36.8 ps on
+  paths from the top's `head_wait` registers into `u_bank7`'s registers,
+  which the bank's views pass at the top; the bank-input pass left 38
+  inputs under their margin (`flow/mesquite_sgf/bank_inputs.tcl`).
+- The lane-port setup at SS is met in the last complete layout (+4.8 ps) by
   delay stages ahead of the clocks of the registers that still missed after
   the first ECO round (`flow/mesquite_sgf/eco_push.tcl`); one run of it
   stands behind that figure.
@@ -105,7 +115,8 @@ rumur (Debian package `rumur`).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off of design, bench, coverage and mutants, the bank through global placement with its floorplan, chain and SLVT checks, the top's synthesis, and early sign-off of both levels |
-| `make signoff` | both levels to GDS, the sign-off command on each, then the own checks, gate-level simulations and IR checks |
+| `make signoff` | both levels to GDS, the sign-off command on each, the floorplan rule check of both placed levels, then the own checks, gate-level simulations and IR checks |
+| `make bank-check-floorplan`, `make top-check-floorplan` | floorplan and scan rules on a level's placed database (`CHECK_STAGE`, `3_gplace` by default): utilisation, keep-outs, pin sides, orientation, channels, fence members, chains, routing layers |
 | `make own-checks`, `make gatesim`, `make ir-maps` | the project's own checks on the final databases and netlists |
 | `make sim` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | runs the two Murphi models (outside CI) |
