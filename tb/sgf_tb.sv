@@ -3096,6 +3096,11 @@ module sgf_tb;
     core_clock_hold = 1;
     fabric_clock_hold = 1;
     wait (clk === 1'b0 && hclk === 1'b0);
+
+    // The model drops the core state here, as shift and capture overwrite every flop and the
+    // core reset that follows loses what was in flight. Lookups it kept would be answered into
+    // the unchecked cycles after the clocks restart.
+    model.reset_held();
     #(3.0);
     test_mode = 1'b1;
     #(2.0);
@@ -3123,7 +3128,6 @@ module sgf_tb;
     core_clock_hold = 0;
     fabric_clock_hold = 0;
     ticks(8);
-    model.reset_held();
     checking = 1;
 
     // The core leaves its reset only after the fabric reset, because a request bit that the
