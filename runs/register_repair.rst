@@ -51,7 +51,17 @@ With the status masking taken out, the stuck-array run's late clears
 failed with ``STATUS read 13 gave 0000ff04``. On the repaired RTL the
 function groups of the sign-off command pass (``--only
 lock,design,bench,coverage,mutants``): bench 20 of 20, top coverage 99.1% of
-lines and 99.1% of branches, bank 100% and 100%. The checks of an aborted
+lines and 99.1% of branches, bank 100% and 100%, mutants caught 28 of 30
+and 19 of 20 at the top, 26 of 30 and 20 of 20 in the bank.
+
+The bank's mutant run first stopped before drawing a mutant: with no
+mutant on, ``test=sram_bypass`` failed at seed 1 with ``model: two
+responses due on lane 3``, and the RTL bench failed the same way at seeds
+5, 7, 9, 25, 33 and 40 of 1 to 40. The reference model had been put into
+reset only after the clocks restarted from the shift phase, and in the
+unchecked cycles between it went on deciding the lookups that were in
+flight when the clocks stopped, which the core reset loses. It now enters
+reset as the clocks stop; the run passes at seeds 1 to 40. The checks of an aborted
 run cover six release offsets and six ``hclk`` phases; a master that starts
 in the very cycle in which ``hresetn`` rises, earlier than AHB-Lite allows,
 is not covered.

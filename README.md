@@ -51,7 +51,7 @@ The RTL is frozen (specification, RTL freeze).
 | sign-off of both levels in all three modes | bank SIGNOFF PASS, 27 groups. Top SIGNOFF FAIL, 26 groups pass (among them slack, DRC, LVS, routing, IR, levels, gatesim); clocks and electrical fail and stand in `signoff/pending`, and the slack group failed only on its pending row, since removed | `signoff run signoff/sgf_bank.toml --record` and `signoff run signoff/mesquite_sgf.toml --record` (Rebuild by make signoff) |
 | flat timing across the hierarchy, every mode, SS and FF | final top, both final netlists with the sign-off's SPEF files: func SS -36.8 ps on paths from `head_wait` registers into `u_bank7`'s registers (fail; the earlier top read -3.0 ps); func FF, capture and shift pass | own check `check-flat` (Rebuild by make signoff) |
 | coverage 90% of lines and branches | this commit: bank 100% and 100%, top 99.1% and 99.1% | `signoff run ... --only coverage` on each level (Register-block repair and the 53% bank) |
-| mutants 26 of 30 and 14 of 20 in control logic | this commit: top 28 of 30 and 19 of 20; bank 28 of 30 and 19 of 20 in an earlier run (the bank's logic is unchanged since, its assertions aside, which mutants leave out) | `signoff run ... --only mutants` at each level |
+| mutants 26 of 30 and 14 of 20 in control logic | this commit: top 28 of 30 and 19 of 20, bank 26 of 30 and 20 of 20 | `signoff run ... --only mutants` at each level |
 | banks at 53% starting utilisation | this commit: 53.4% at the floorplan (core 96.98 x 97.20 um), 56.1% after placement. Last complete layout: 41.5% (miss, `signoff/pending`), because the floorplan counted the SRAMs with their halos | bank run of this commit (Register-block repair and the 53% bank) |
 | channels between banks at most 12 um | this commit: 11.880 um, every channel (top floorplan on the bank's outline). Last complete layout: 11.772, 12.204 and 12.204 um (miss, `signoff/pending`) | floorplan rule check `make top-check-floorplan` (Register-block repair and the 53% bank) |
 
