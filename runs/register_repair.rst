@@ -61,7 +61,16 @@ responses due on lane 3``, and the RTL bench failed the same way at seeds
 reset only after the clocks restarted from the shift phase, and in the
 unchecked cycles between it went on deciding the lookups that were in
 flight when the clocks stopped, which the core reset loses. It now enters
-reset as the clocks stop; the run passes at seeds 1 to 40. The checks of an aborted
+reset as the clocks stop; the run passes at seeds 1 to 40.
+
+Survivors, which still want better tests (the bars pass): in the bank, an
+inverted bit of a window entry's way (``sgf_window.sv`` line 109), a data
+array's read enable stuck at 1 (``sgf_sram_1r1w_64x64.sv`` line 19), a term
+of the age select stuck at 1 (``sgf_age_select.sv`` line 38) and
+``r5_same_set`` stuck at 0 (``sgf_bank.sv`` line 336); at the top, the MBIST
+request synchroniser's reset stuck at 1 as drawn into the lane port and the
+live set (lines 147 and 118), and a bit of a bank's write SSN stuck at 1
+in the free-range match (``sgf_bank.sv`` line 635). The checks of an aborted
 run cover six release offsets and six ``hclk`` phases; a master that starts
 in the very cycle in which ``hresetn`` rises, earlier than AHB-Lite allows,
 is not covered.
