@@ -147,6 +147,21 @@ again after repair, and M3 and M5 give up 0.35 and 0.1 of their tracks
      - 0 violations after 12,406 in the first pass (twice the 2,018 s of the
        bank at 41.5%)
 
+The first ECO round read -119.9 ps of setup at SS on the routed bank's
+extraction (hold +4.2 ps). Repair inserted 167 slew buffers, resized 96
+cells, added 4 setup buffers and 22 hold cells and ended at +2.0 ps and
++15.0 ps on its estimate; 776 nets were touched, and every wire was routed
+again on the kept guides. Its detailed route did not converge: from 16,216
+violations after the first pass it came down to 5,419, 4,306, 2,318, 2,132,
+1,938, 1,899 and 1,757, and stood at 1,756 through the ninth iteration,
+about 85 minutes in, where the detailed route of the placed bank had
+reached 0 in its fourth. The run was stopped there, as not converging, so
+no database of the round exists and the cause was not read from its
+markers. The bank's
+denser core, which the first route had cleared, is the likely cause; the
+rounds' other reroute modes (``FLOW_ECO_REROUTE``, touched nets only or a
+fresh global route) are the next trials.
+
 The top on the bank's clock-tree views
 --------------------------------------
 

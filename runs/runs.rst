@@ -628,3 +628,63 @@ figure.
      - pass (signoff drc)
      - 3,370.9
      - Rebuild by make signoff
+   * - 53% bank, register-block repair
+     - ``sgf_bank``
+     - detailed placement
+     - +7.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,366.5
+     - Register-block repair and the 53% bank
+   * - 53% bank, clock tree
+     - ``sgf_bank``
+     - clock tree
+     - +0.1
+     - 0
+     - met (FF)
+     - not run
+     - not run
+     - 3,841.4
+     - Register-block repair and the 53% bank
+   * - 53% bank, global route, full route after repair
+     - ``sgf_bank``
+     - global route
+     - -63.1
+     - -2,466.6
+     - met (FF)
+     - 0
+     - not run
+     - 3,930.5
+     - Register-block repair and the 53% bank
+   * - 53% bank, detailed route
+     - ``sgf_bank``
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 0 violations (router)
+     - 3,930.5
+     - Register-block repair and the 53% bank
+   * - 53% bank, first ECO round (stopped)
+     - ``sgf_bank``
+     - ECO detailed route, iteration 9
+     - +2.0 (repair estimate)
+     - -
+     - +15.0 (repair estimate)
+     - -
+     - 1,756 violations (router)
+     - -
+     - Register-block repair and the 53% bank
+   * - top on the 53% bank's clock-tree views
+     - ``mesquite_sgf``
+     - global route
+     - -14.1
+     - -53.3
+     - 19 endpoints failing (FF)
+     - 0
+     - not run
+     - 3,164.0
+     - Register-block repair and the 53% bank

@@ -18,8 +18,10 @@ floorplan that starts at 53% utilisation and a top floorplan with its
 columns on one pitch (specification, RTL freeze; run record "Register-block
 repair and the 53% bank"). No layout of this commit has reached sign-off:
 a run from an empty build folder has taken the bank through its global
-route (62.1% utilisation) and detailed route (0 violations) into its ECO
-rounds. The top has not been laid out on the new bank.
+route (62.1% utilisation) and detailed route (0 violations), and the
+detailed route of its first ECO round stood at 1,756 violations after nine
+iterations when the run was stopped. The top has not been laid out on the
+new bank.
 
 Layout figures in the table below that cite the run record "Rebuild by make
 signoff" are of the last complete layout, built at commit 0c557d4 from the
