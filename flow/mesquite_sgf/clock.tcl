@@ -501,7 +501,7 @@ estimate_parasitics -placement
 # Delay stages go ahead of the group 0 root for the top's registers, and ahead of each
 # group's bank buffer for its banks.
 align_group_clocks [mux_root $block u_test_ctrl.u_clk_mux0 $mux_output_gate] $block_buffers clk \
-  $root/build/sgf_bank/views/sgf_bank_ss.lib $delay_buffer
+  [bank_view sgf_bank_ss.lib] $delay_buffer
 
 # The hclk multiplexer's test input on the net that feeds group 0's registers: after the
 # last delay stage ahead of them, or the group 0 root where there is none.

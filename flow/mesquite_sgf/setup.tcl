@@ -1,8 +1,34 @@
 source [file join [file dirname [file normalize [info script]]] .. common.tcl]
 
 set top mesquite_sgf
-set block_views sgf_bank
-lappend cell_lefs $root/build/sgf_bank/views/sgf_bank.lef
+# The bank's views: the final ones (build/sgf_bank/views), or with FLOW_BLOCK_VIEWS=plan_views
+# those that the bank writes from its clock-tree stage, on which the stages from the floorplan
+# to the detailed route run while the bank is in its ECO rounds (Makefile.flow).
+set bank_view_folder [expr {[info exists ::env(FLOW_BLOCK_VIEWS)] ? $::env(FLOW_BLOCK_VIEWS) : "views"}]
+if {$bank_view_folder ni {views plan_views}} {
+  error "FLOW_BLOCK_VIEWS is $bank_view_folder, not views or plan_views"
+}
+proc bank_view {file} {
+  return [file join $::root build sgf_bank $::bank_view_folder $file]
+}
+lappend cell_lefs [bank_view sgf_bank.lef]
+if {$bank_view_folder eq "views"} {
+  set block_views sgf_bank
+} else {
+  # the shared procedures read a block's timing views from its folder views: the plan views
+  # join the cell views instead
+  rename liberty_files cell_liberty_files
+  proc liberty_files {corner} {
+    return [concat [cell_liberty_files $corner] [list [bank_view sgf_bank_$corner.lib]]]
+  }
+}
+# the cell views and the bank's view of a corner, for sessions that read them one by one
+proc level_liberty_files {corner} {
+  if {[info exists ::block_views]} {
+    return [concat [liberty_files $corner] [list [bank_view sgf_bank_$corner.lib]]]
+  }
+  return [liberty_files $corner]
+}
 
 # floorplan
 set die_margin 2.16

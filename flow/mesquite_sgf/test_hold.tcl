@@ -18,7 +18,7 @@ set bank_margin 20
 
 define_corners {*}$backend_corners
 foreach corner $backend_corners {
-  foreach file [concat [liberty_files $corner] [list $root/build/sgf_bank/views/sgf_bank_$corner.lib]] {
+  foreach file [level_liberty_files $corner] {
     read_liberty -corner $corner $file
   }
 }

@@ -1,11 +1,12 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 set corner $::env(FLOW_CORNER)
-set views $out_dir/views
+# The views come from the final database, into the folder views. The plan views
+# (FLOW_BLOCK_VIEWS=plan_views, from FLOW_ABSTRACT_SOURCE=4_cts) come from estimated parasitics,
+# so that the top can be placed and routed while the bank is in its ECO rounds; the top is then
+# timed and repaired again on the final views.
+set views $out_dir/[expr {[info exists ::env(FLOW_BLOCK_VIEWS)] ? $::env(FLOW_BLOCK_VIEWS) : "views"}]
 file mkdir $views
-# The views come from the final database. An earlier stage (FLOW_ABSTRACT_SOURCE=4_cts or 5_grt)
-# gives views from estimated parasitics, so that the top can start while the bank routes; the
-# top is then timed again on the final views.
 set source [expr {[info exists ::env(FLOW_ABSTRACT_SOURCE)] ? $::env(FLOW_ABSTRACT_SOURCE) : "6_final"}]
 set routed [expr {$source in {6_final 5_route 5_eco}}]
 

@@ -13,6 +13,16 @@ if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) eq "5_eco2"} {
 set clock_slew 55
 set clock_min_layer M4
 
+# The bank's rounds reroute only the nets that repair touched, around the kept wires of the
+# others, and read the routed stage's extraction from its own session (the bank's 5_route.spef
+# stage), so the kept wires keep the router's patches. At 53% starting utilisation the default
+# of flow/eco.tcl, every wire routed again on the kept guides, went from 16,216 markers to 1,756
+# and stood there in its ninth pass (about 85 minutes; run record "Register-block repair and
+# the 53% bank").
+if {![info exists ::env(FLOW_ECO_REROUTE)]} {
+  set ::env(FLOW_ECO_REROUTE) touched
+}
+
 # the stage and the database it starts from (a second round starts from the first)
 set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "5_eco"}]
 set from [expr {[info exists ::env(FLOW_FROM)] ? $::env(FLOW_FROM) : "5_route"}]
