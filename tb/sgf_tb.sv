@@ -2396,6 +2396,129 @@ module sgf_tb;
     mbist_late_clears(expect_status);
   endtask
 
+  // Back-to-back merges move one element's window entry through every window place, and each merge
+  // takes its way from the entry before, so the last merged word must reach the array.
+  task automatic merge_through_window(int bank);
+    logic [ADDR_W-1:0] x;
+    logic [DATA_W-1:0] merged;
+    logic [MASK_W-1:0] mask;
+    logic [DATA_W-1:0] data;
+    logic [SSN_W-1:0] s;
+    int set;
+    longint t;
+
+    set = int'($urandom_range(SETS - 1));
+    x = address_of(bank, set, stim.random_key());
+    s = stim.allocate_store();
+    merged = '0;
+    t = model.cycle;
+    for (int k = 0; k <= WINDOW; k++) begin
+      mask = (k == 0 || k == WINDOW) ? 8'hff : stim.random_mask();
+      data = stim.random_data();
+      merged = (merged & ~byte_mask(mask)) | (data & byte_mask(mask));
+      stim.push_insert(0, x, s, mask, data, t + k);
+    end
+    drain();
+
+    // window emptied of the element
+    for (int k = 0; k < WINDOW; k++)
+      stim.push_insert(k % LANES, address_of(bank, (set + 1 + k) % SETS, stim.random_key()), s, 8'hff, stim.random_data());
+    drain();
+    stim.push_lookup(1, x, stim.next_ssn, 6'd40);
+    stim.expect_hand(1, 40, 1'b0, 8'hff, merged, "merges through every window place, read from the array");
+    drain();
+    commit_all();
+    drain();
+  endtask
+
+  // An older store in the given way and a younger one of the same address, merged again and again and
+  // looked up each time while its array copy is being written, so that only its window entry counts
+  // and that entry visits every window place. The older store's bytes are all ones and the younger
+  // one's never are, so a byte taken from both shows.
+  task automatic window_over_way(int bank, int way);
+    logic [ADDR_W-1:0] x;
+    logic [DATA_W-1:0] data;
+    logic [SSN_W-1:0] older;
+    logic [SSN_W-1:0] younger;
+    int set;
+    longint t;
+
+    set = int'($urandom_range(SETS - 1));
+    x = address_of(bank, set, stim.random_key());
+
+    // lower ways filled first
+    older = stim.allocate_store();
+    for (int w = 0; w < way; w++)
+      stim.push_insert(0, address_of(bank, set, stim.random_key()), older, 8'hff, stim.random_data());
+    stim.push_insert(0, x, older, 8'hff, '1);
+    drain();
+
+    // window emptied of the older store
+    for (int k = 0; k < WINDOW; k++)
+      stim.push_insert(k % LANES, address_of(bank, (set + 1 + k) % SETS, stim.random_key()), older, 8'hff, stim.random_data());
+    drain();
+
+    younger = stim.allocate_store();
+    t = model.cycle;
+    for (int k = 0; k <= WINDOW; k++) begin
+      data = stim.random_data() & {MASK_W{8'h7f}};
+      stim.push_insert(2, x, younger, 8'hff, data, t + 2 * k);
+      stim.push_lookup(2, x, stim.next_ssn, 6'(41 + k), t + 2 * k + 1);
+      stim.expect_hand(2, 41 + k, 1'b0, 8'hff, data, "younger store in the window over an older one in a lower way");
+    end
+    drain();
+    commit_all();
+    drain();
+  endtask
+
+  // Two inserts of one store to one set, two cycles apart. The array write of the first one falls on
+  // the edge of the second one's read, which returns an unknown word, and the second one is decided
+  // in the cycle of a free of every other slot. Its way must still count as taken, with the slot of
+  // the first insert, so the second insert takes the next way.
+  task automatic allocation_behind_write(int bank, int way);
+    logic [ADDR_W-1:0] x;
+    logic [ADDR_W-1:0] y;
+    logic [DATA_W-1:0] dx;
+    logic [DATA_W-1:0] dy;
+    logic [SSN_W-1:0] s;
+    int set;
+    longint t;
+
+    set = int'($urandom_range(SETS - 1));
+    x = address_of(bank, set, stim.random_key());
+    y = address_of(bank, set, stim.random_key());
+    dx = stim.random_data();
+    dy = stim.random_data();
+    s = stim.allocate_store();
+
+    // lower ways filled first
+    for (int w = 0; w < way; w++)
+      stim.push_insert(0, address_of(bank, set, stim.random_key()), s, 8'hff, stim.random_data());
+    drain();
+
+    // the free is presented with the second insert, so it is local in that insert's decision cycle
+    t = model.cycle;
+    stim.push_insert(0, x, s, 8'hff, dx, t);
+    stim.push_insert(1, y, s, 8'hff, dy, t + 2);
+    while (model.cycle < t + 2)
+      tick();
+    stim.squash_from(stim.next_ssn);
+    tick();
+    drain();
+
+    // window emptied of both
+    for (int k = 0; k < WINDOW; k++)
+      stim.push_insert(k % LANES, address_of(bank, (set + 1 + k) % SETS, stim.random_key()), s, 8'hff, stim.random_data());
+    drain();
+    stim.push_lookup(2, x, stim.next_ssn, 6'd50);
+    stim.push_lookup(3, y, stim.next_ssn, 6'd51);
+    stim.expect_hand(2, 50, 1'b0, 8'hff, dx, "first insert, written on the edge of the second one's read");
+    stim.expect_hand(3, 51, 1'b0, 8'hff, dy, "second insert, decided with a free of every other slot");
+    drain();
+    commit_all();
+    drain();
+  endtask
+
   task automatic test_sram_bypass();
     logic [ADDR_W-1:0] x;
     logic [ADDR_W-1:0] y;
@@ -2463,6 +2586,15 @@ module sgf_tb;
       drain();
       commit_all();
       drain();
+    end
+
+    // window entries against their array copies
+    for (int bank = 0; bank < BANKS; bank++) begin
+      merge_through_window(bank);
+      for (int way = 0; way < WAYS - 1; way++) begin
+        window_over_way(bank, way);
+        allocation_behind_write(bank, way);
+      end
     end
 
     // the window sweeps run after test mode and both resets
