@@ -123,8 +123,9 @@ rumur (Debian package `rumur`).
 | `make sim` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make bank-place`, `make top-place` | synthesis, floorplan and placement of each level into `build/` |
-| `make bank-final`, `make top-final` | clock tree, global and detailed route, fill, final database, netlist and GDS (stages `*-cts`, `*-grt`, `*-route`); the bank's final database comes from threshold swaps (`bank-vt`) on its second ECO round (`bank-eco`, `bank-eco2`; `BANK_FINAL_SOURCE`), the top's from threshold swaps on the second of its ECO rounds on the routed, threshold-swapped stage, with useful-skew clock pushes between the two (`top-vt`, `top-eco-vt`, `top-push-vt`, `top-eco2-vt`; `TOP_FINAL_SOURCE`, `5_vt` for the stage before any round) |
-| `make bank-abstract` | the bank's LEF and Liberty per corner, the top's views of it |
+| `make bank-final`, `make top-final` | clock tree, global and detailed route, fill, final database, netlist and GDS (stages `*-cts`, `*-grt`, `*-route`); the bank's final database comes from threshold swaps (`bank-vt`) on its second ECO round (`bank-eco`, `bank-eco2`; `BANK_FINAL_SOURCE`; `BANK_VT_FROM=5_eco` takes the first round's), the top's from threshold swaps on the second of its ECO rounds on the routed, threshold-swapped stage, with useful-skew clock pushes between the two (`top-vt`, `top-eco-vt`, `top-push-vt`, `top-eco2-vt`; `TOP_FINAL_SOURCE`, `5_vt` for the stage before any round) |
+| `make bank-abstract` | the bank's LEF and Liberty per corner from its final database, the top's views of it from the threshold swaps of the routed top onwards |
+| `make bank-plan-views` | the same views from the bank's clock-tree stage (`BANK_PLAN_SOURCE`), on which the top runs from its floorplan to its detailed route while the bank is routed; `make bank-views-match` checks that the plan and final LEFs are the same before the top's threshold swaps |
 | `klayout -zz -rd gds=... -rd out=... -r scripts/gds_picture.py` | a PNG of a GDS in KLayout's layout view |
 
 `build/` holds every generated file and is never committed.
