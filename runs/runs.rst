@@ -688,3 +688,63 @@ figure.
      - not run
      - 3,164.0
      - Register-block repair and the 53% bank
+   * - repaired design, bank global route, two repairs with margins
+     - ``sgf_bank``
+     - global route
+     - -88.2
+     - -1,713.9
+     - +4.5 (FF)
+     - 0
+     - not run
+     - 3,974.0
+     - Layout of the repaired design
+   * - repaired design, bank detailed route
+     - ``sgf_bank``
+     - detailed route, extracted
+     - -141.8
+     - -
+     - +0.9
+     - 0
+     - 0 violations (router)
+     - 3,974.0
+     - Layout of the repaired design
+   * - repaired design, bank first ECO round, touched nets rerouted
+     - ``sgf_bank``
+     - ECO detailed route, extracted
+     - -53.7
+     - -1,358.9
+     - +14.8 (FF)
+     - 0
+     - 0 violations (router)
+     - -
+     - Layout of the repaired design
+   * - repaired design, bank threshold swaps, final, sign-off
+     - ``sgf_bank``
+     - GDS, sign-off (FAIL on electrical)
+     - +7.2 (sign-off)
+     - 0
+     - +12.7 (sign-off, FF)
+     - 0
+     - pass (sign-off)
+     - 3,984.2
+     - Layout of the repaired design
+   * - repaired design, top on the bank's plan views
+     - ``mesquite_sgf``
+     - global route
+     - -53.4
+     - -3,232.6
+     - -3.4 (FF)
+     - 0
+     - not run
+     - 3,133.6
+     - Layout of the repaired design
+   * - repaired design, top detailed route (killed twice at 35 and 37 GB)
+     - ``mesquite_sgf``
+     - detailed route, iteration 12
+     - -
+     - -
+     - -
+     - 0
+     - 67 violations (router)
+     - -
+     - Layout of the repaired design

@@ -16,21 +16,23 @@ The design is not signed off. This commit carries repairs of the register
 block and of the MBIST status, the assertions' test-mode gating, a bank
 floorplan that starts at 53% utilisation and a top floorplan with its
 columns on one pitch (specification, RTL freeze; run record "Register-block
-repair and the 53% bank"). No layout of this commit has reached sign-off:
-a run from an empty build folder has taken the bank through its global
-route (62.1% utilisation) and detailed route (0 violations), and the
-detailed route of its first ECO round stood at 1,756 violations after nine
-iterations when the run was stopped. The top has not been laid out on the
-new bank.
+repair and the 53% bank"). Its bank was laid out to GDS from an empty build
+folder (run record "Layout of the repaired design"): 53.4% at the
+floorplan, one ECO round and threshold swaps, setup +7.2 ps and hold
++12.7 ps, and `SIGNOFF FAIL sgf_bank`, 26 groups passing and electrical
+failing on 6 pins over the slew limit (`signoff/pending`). The top of this
+commit was placed, its floorplan rules passed (channels of 11.880 um) and
+it was routed globally on the bank's plan views; its detailed route had not
+ended when this commit was made (two earlier tries were killed by the
+machine's memory limit), so it has no GDS and no sign-off yet.
 
-Layout figures in the table below that cite the run record "Rebuild by make
-signoff" are of the last complete layout, built at commit 0c557d4 from the
-RTL before these repairs, with a bank that started at 41.5% and top channels
-of up to 12.204 um. There the bank was signed off (`SIGNOFF PASS sgf_bank`,
-27 groups, `--record`) and the top met setup and hold in every mode and
-corner (func setup +4.8 ps at SS, hold +1.8 ps at the least) but ended
-`SIGNOFF FAIL` on clocks (port skew 71.8 ps against 62.5 ps on 16 port
-registers, clock-pin slew 62.0 ps against 60 ps at TT on 4 pins) and
+Top-level figures in the table below that cite the run record "Rebuild by
+make signoff" are of the last complete top layout, built at commit 0c557d4
+from the RTL before these repairs, with a bank that started at 41.5% and
+top channels of up to 12.204 um. There the top met setup and hold in every
+mode and corner (func setup +4.8 ps at SS, hold +1.8 ps at the least) but
+ended `SIGNOFF FAIL` on clocks (port skew 71.8 ps against 62.5 ps on 16
+port registers, clock-pin slew 62.0 ps against 60 ps at TT on 4 pins) and
 electrical (one pin at 338 ps against 320 ps). DRC, LVS, routing, IR,
 levels and the gate-level runs passed there.
 The RTL is frozen (specification, RTL freeze).
@@ -40,22 +42,22 @@ The RTL is frozen (specification, RTL freeze).
 | target (the specification's) | measured | run |
 |---|---|---|
 | core clock 800 MHz at SS, placed WNS within 5% of the period | bank +0.5 ps, top +0.2 ps (estimated parasitics, ideal clocks) | Routed pass of both levels |
-| setup and hold in every mode at SS and FF (signed off) | met at both levels in every mode and corner. Bank: setup +14.0 ps, hold +14.1 ps the least (SIGNOFF PASS). Top: func setup +4.8 ps at SS (`lane_req_data[101]` into `head_data[101]_reg`), +144.6 ps at FF; hold +5.7 ps on registers and +1.8 ps on the output `ahb_rdata[8]` (capture and shift, FF); the top is not signed off, on clocks and electrical (below). The earlier top ended at -3.1 ps after three attempts on the lane-port paths; the rebuilt one started its ECO rounds at -42.6 ps, and useful-skew delay stages ahead of the clocks of 12 registers (a fifth attempt, `flow/mesquite_sgf/eco_push.tcl`) took the first round's -22.3 ps to +7.3 ps | `signoff run ... --record` on each level (Rebuild by make signoff) |
+| setup and hold in every mode at SS and FF (signed off) | this commit's bank: setup +7.2 ps at SS, hold +12.7 ps at FF, every mode (slack group passes; run record "Layout of the repaired design"). Last complete layout, both levels met in every mode and corner; top: func setup +4.8 ps at SS (`lane_req_data[101]` into `head_data[101]_reg`), +144.6 ps at FF; hold +5.7 ps on registers and +1.8 ps on the output `ahb_rdata[8]` (capture and shift, FF); the top is not signed off, on clocks and electrical (below). The earlier top ended at -3.1 ps after three attempts on the lane-port paths; the rebuilt one started its ECO rounds at -42.6 ps, and useful-skew delay stages ahead of the clocks of 12 registers (a fifth attempt, `flow/mesquite_sgf/eco_push.tcl`) took the first round's -22.3 ps to +7.3 ps | `signoff run ... --record` on each level (Rebuild by make signoff) |
 | lookup to result at most 8 core cycles | 7 cycles | bench run `test=workload` (`FIGURE lookup_latency 7`) |
 | 64-element gather spread over the banks in 16 cycles | 16 cycles | bench run `test=workload` (`FIGURE gather_cycles 16`) |
 | about 173,000 placed cells, 64 SRAM macros | 181,687 placed (8 x 20,506 + 17,639), 64 macros; 218,275 routed (8 x 24,454 + 22,643) | Routed pass of both levels; Extracted views and the top's route |
-| SLVT at most 35% of cells | bank 1.84%, top 5.74% (1,367 of 23,804) | own check `check-slvt` (Rebuild by make signoff) |
-| hold buffers under 10% of cell area | bank 2.74%, 109.2 of 3,991.5 um2; top 9.73%, 328.0 of 3,370.9 um2 | own check `check-hold` (Rebuild by make signoff) |
+| SLVT at most 35% of cells | this commit's bank 1.32% (324 of 24,507; Layout of the repaired design); last complete top 5.74% (1,367 of 23,804; Rebuild by make signoff) | own check `check-slvt` |
+| hold buffers under 10% of cell area | this commit's bank 2.63%, 104.8 of 3,984.2 um2 (Layout of the repaired design); last complete top 9.73%, 328.0 of 3,370.9 um2 (Rebuild by make signoff) | own check `check-hold` |
 | shift groups at least 2 ns apart, trees within 0.3 ns | final top, database with placement parasitics: 2,182.9 ps and 56.9 ps at SS, 2,311.8 ps and 30.1 ps at FF; flat with the sign-off's SPEF: 2,227.7 ps and 149.3 ps at SS, 2,302.1 ps and 119.9 ps at FF (pass) | own check `check-spacing` (Rebuild by make signoff) |
-| static IR drop at most 3% per rail, both modes | func: bank 0.376% VDD and 0.440% VSS against 0.6%, top 1.529% VDD and 1.242% VSS against 1.8% (own maps; the sign-off command's ir group passes at both levels). Shift: bank 0.055% VDD and 0.063% VSS, top 0.260% VDD and 0.211% VSS (pass) | `signoff run` on each level; own checks `make check-ir-shift-bank check-ir-shift-top ir-maps` (Rebuild by make signoff) |
-| scan chains within a bank at most 400 flops, balanced within 10% | 12 chains of 352 or 353 flops per bank; the top's 104 chains hold 215 to 353 flops, 96 of them with lockup latches | own check `check-chains` (Rebuild by make signoff) |
-| scan shift and MBIST pass on the final netlist | scan shift and capture with no unknown flop and the four-state reset pass on both final netlists (bank 8 patterns, 152 s; top with all eight banks, 104 chains, 2 patterns, 503 s); the sign-off command's gate-level runs, MBIST among them, pass 24 of 24 on each level | `make gatesim-scan-top gatesim-reset-top gatesim-scan-bank gatesim-reset-bank`; `signoff run` (Rebuild by make signoff) |
-| sign-off of both levels in all three modes | bank SIGNOFF PASS, 27 groups. Top SIGNOFF FAIL, 26 groups pass (among them slack, DRC, LVS, routing, IR, levels, gatesim); clocks and electrical fail and stand in `signoff/pending`, and the slack group failed only on its pending row, since removed | `signoff run signoff/sgf_bank.toml --record` and `signoff run signoff/mesquite_sgf.toml --record` (Rebuild by make signoff) |
+| static IR drop at most 3% per rail, both modes | func: bank 0.376% VDD and 0.440% VSS against 0.6%, top 1.529% VDD and 1.242% VSS against 1.8% (own maps; the sign-off command's ir group passes at both levels). Shift: bank 0.055% VDD and 0.063% VSS, top 0.260% VDD and 0.211% VSS (pass); all of these of the last complete layout (Rebuild by make signoff). This commit's bank: the sign-off's ir group passes, shift 0.061% VDD and 0.063% VSS (Layout of the repaired design) | `signoff run` on each level; own checks `make check-ir-shift-bank check-ir-shift-top ir-maps` |
+| scan chains within a bank at most 400 flops, balanced within 10% | 12 chains of 352 or 353 flops per bank (this commit's bank, Layout of the repaired design); the last complete top's 104 chains hold 215 to 353 flops, 96 of them with lockup latches (Rebuild by make signoff) | own check `check-chains` |
+| scan shift and MBIST pass on the final netlist | this commit's bank: scan shift and capture (8 patterns) and the four-state reset pass, the sign-off's gate-level runs 24 of 24 (Layout of the repaired design). Last complete layout: scan shift and capture with no unknown flop and the four-state reset pass on both final netlists (bank 8 patterns, 152 s; top with all eight banks, 104 chains, 2 patterns, 503 s); the sign-off command's gate-level runs, MBIST among them, pass 24 of 24 on each level | `make gatesim-scan-top gatesim-reset-top gatesim-scan-bank gatesim-reset-bank`; `signoff run` (Rebuild by make signoff) |
+| sign-off of both levels in all three modes | this commit's bank: SIGNOFF FAIL, 26 groups pass, electrical fails on 6 pins over the slew limit (`signoff/pending`; `signoff run signoff/sgf_bank.toml -j 2 --record`, Layout of the repaired design); this commit's top not yet run. Last complete layout: bank SIGNOFF PASS, 27 groups; top SIGNOFF FAIL, 26 groups pass (among them slack, DRC, LVS, routing, IR, levels, gatesim); clocks and electrical fail and stand in `signoff/pending`, and the slack group failed only on its pending row, since removed | `signoff run signoff/sgf_bank.toml --record` and `signoff run signoff/mesquite_sgf.toml --record` (Rebuild by make signoff) |
 | flat timing across the hierarchy, every mode, SS and FF | final top, both final netlists with the sign-off's SPEF files: func SS -36.8 ps on paths from `head_wait` registers into `u_bank7`'s registers (fail; the earlier top read -3.0 ps); func FF, capture and shift pass | own check `check-flat` (Rebuild by make signoff) |
-| coverage 90% of lines and branches | this commit: bank 100% and 100%, top 99.1% and 99.1% | `signoff run ... --only coverage` on each level (Register-block repair and the 53% bank) |
-| mutants 26 of 30 and 14 of 20 in control logic | this commit: top 28 of 30 and 19 of 20, bank 26 of 30 and 20 of 20 | `signoff run ... --only mutants` at each level |
-| banks at 53% starting utilisation | this commit: 53.4% at the floorplan (core 96.98 x 97.20 um), 56.1% after placement. Last complete layout: 41.5% (miss, `signoff/pending`), because the floorplan counted the SRAMs with their halos | bank run of this commit (Register-block repair and the 53% bank) |
-| channels between banks at most 12 um | this commit: 11.880 um, every channel (top floorplan on the bank's outline). Last complete layout: 11.772, 12.204 and 12.204 um (miss, `signoff/pending`) | floorplan rule check `make top-check-floorplan` (Register-block repair and the 53% bank) |
+| coverage 90% of lines and branches | this commit: bank 100% and 100%, top 99.7% and 99.5% | `make ci` on a clean clone at commit 18009c7 (Layout of the repaired design) |
+| mutants 26 of 30 and 14 of 20 in control logic | this commit: top 28 of 30 and 19 of 20, bank 29 of 30 and 20 of 20 | `make ci` at commit 18009c7 (top); the bank's full sign-off run (Layout of the repaired design) |
+| banks at 53% starting utilisation | this commit's bank: 53.4% at the floorplan (core 96.98 x 97.20 um), 56.1% after placement, laid out to GDS. The last complete layout started at 41.5%, because its floorplan counted the SRAMs with their halos | bank run of this commit (Layout of the repaired design) |
+| channels between banks at most 12 um | this commit: 11.880 um, every channel, in the placed top (not yet at GDS). Last complete layout: 11.772, 12.204 and 12.204 um (miss, `signoff/pending`) | floorplan rule check `make top-check-floorplan CHECK_STAGE=3_place` (Layout of the repaired design) |
 
 ## Status
 
@@ -81,11 +83,16 @@ in the second. The script as one command has not yet run end to end.
 
 Open (the figures of the misses stand in `signoff/pending`):
 
-- The layout of this commit: the bank and then the top run from an empty
-  build folder (run record "Register-block repair and the 53% bank"), and
-  the sign-off command on each.
-- Bank utilisation and top channels: met by the flow at this commit, missed
-  in the last complete layout (41.5% against 53%, channels of 12.204 um).
+- The top of this commit: its detailed route, the threshold swaps and ECO
+  rounds on the final bank views, GDS, the sign-off command and the own
+  checks (run record "Layout of the repaired design"). Its detailed route
+  needs about 40 GB and cannot run beside another detailed route.
+- Bank of this commit, electrical: 6 pins over the 0.32 ns slew limit at
+  SS, worst `_18846_/B` at 0.383 ns; the flow has no repair of single nets
+  on the routed bank after its ECO round.
+- Bank of this commit, floorplan rule check on the placed database: 2,910
+  supply pins of placement-repair buffers are open until the routed stage
+  connects them (the check fails on them at `3_place`).
 - Top, clocks, in the last complete layout (run record "Rebuild by make
   signoff"): port skew in func at SS 71.8 ps at `head_age[25]_reg/CLK`
   against 62.5 ps (16 of 1,529 port registers, all late, on three clock
