@@ -127,7 +127,23 @@ at 35.3 GB while the bank's ECO route ran beside it (11 GB); the second, on
 14 threads from the same global route, followed the same counts and was
 killed at 37.0 GB, again beside the bank's ECO route. The top's detailed
 route needs about 40 GB of the machine's 47 and cannot share it with
-another detailed route.
+another detailed route. The third, on 14 threads with no other detailed
+route beside it, reached 0 violations in 5,803 s (19,082, 6,408, 5,893,
+1,201, 482, 234, 126, 85, 77, 72, 67, 67, 34, 34, 27, 27, 16, 67, 43, 30,
+23, 23, 7, then 6 for seven passes, 1, 3, 1, 1, 0).
+
+Its extraction (16 s) and the threshold swaps on the final bank views
+(``make top-final TOP_FINAL_SOURCE=5_vt``, after ``bank-views-match``
+found the plan and final LEFs the same) read, on the routed wires in func
+mode: before the swaps setup -65.3 ps at SS and hold -12.2 ps at FF, with
+577 pins over the flow's slew limit after its slew pass; after them setup
+-11.6 ps at SS (20 endpoints, TNS -120.2 ps) and hold -4.0 ps at FF (2
+endpoints), 1,300 SLVT cells (5.8%). The final database and GDS written
+from that stage (``runs/mesquite_sgf_repaired_vt_gds.png``) precede the
+top's ECO rounds, which repair test-mode hold, slew and the lane-port paths
+(``TOP_FINAL_SOURCE`` defaults to the second round's swaps); those rounds,
+the top's sign-off and its own checks had not run when this record was
+written.
 
 Bench
 -----

@@ -748,3 +748,13 @@ figure.
      - 67 violations (router)
      - -
      - Layout of the repaired design
+   * - repaired design, top detailed route, third try, threshold swaps
+     - ``mesquite_sgf``
+     - threshold swaps on the route, extracted (func)
+     - -11.6
+     - -120.2
+     - -4.0 (FF)
+     - 0
+     - 0 violations (router)
+     - 3,133.6
+     - Layout of the repaired design

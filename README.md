@@ -22,9 +22,10 @@ floorplan, one ECO round and threshold swaps, setup +7.2 ps and hold
 +12.7 ps, and `SIGNOFF FAIL sgf_bank`, 26 groups passing and electrical
 failing on 6 pins over the slew limit (`signoff/pending`). The top of this
 commit was placed, its floorplan rules passed (channels of 11.880 um) and
-it was routed globally on the bank's plan views; its detailed route had not
-ended when this commit was made (two earlier tries were killed by the
-machine's memory limit), so it has no GDS and no sign-off yet.
+it was routed on the bank's plan views to 0 violations (a third try, after
+two were killed by the machine's memory limit). Threshold swaps on the
+final bank views left setup -11.6 ps at SS and hold -4.0 ps at FF in func;
+its ECO rounds and its sign-off have not run yet.
 
 Top-level figures in the table below that cite the run record "Rebuild by
 make signoff" are of the last complete top layout, built at commit 0c557d4
@@ -83,10 +84,11 @@ in the second. The script as one command has not yet run end to end.
 
 Open (the figures of the misses stand in `signoff/pending`):
 
-- The top of this commit: its detailed route, the threshold swaps and ECO
-  rounds on the final bank views, GDS, the sign-off command and the own
-  checks (run record "Layout of the repaired design"). Its detailed route
-  needs about 40 GB and cannot run beside another detailed route.
+- The top of this commit: its ECO rounds on the final bank views from its
+  routed, threshold-swapped stage (setup -11.6 ps, hold -4.0 ps in func),
+  GDS from the last round, the sign-off command and the own checks (run
+  record "Layout of the repaired design"). Its detailed route needs about
+  40 GB and cannot run beside another detailed route.
 - Bank of this commit, electrical: 6 pins over the 0.32 ns slew limit at
   SS, worst `_18846_/B` at 0.383 ns; the flow has no repair of single nets
   on the routed bank after its ECO round.
