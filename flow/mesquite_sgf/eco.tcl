@@ -61,6 +61,41 @@ proc eco_pin_slack {pin kind corner} {
   return [sta::time_sta_ui [[lindex $ends 0] slack]]
 }
 
+# func hold slack of a pin at ss and ff, "" where no path reaches it
+proc eco_func_hold {sta_pin} {
+  set before {}
+  foreach corner {ss ff} {
+    dict set before $corner [eco_pin_slack $sta_pin min $corner]
+  }
+  return $before
+}
+
+# func setup slack of a pin at ss; a pin that no setup path reaches has no setup limit
+proc eco_setup_room {sta_pin} {
+  set slack [eco_pin_slack $sta_pin max ss]
+  return [expr {$slack eq "" ? 1e9 : $slack}]
+}
+
+# the least delay of a one-input cell's arc at a corner, in ps, from the delay calculator
+proc eco_cell_min_delay {cell corner} {
+  set name [get_full_name $cell]
+  set file [file join $::reports eco_dcalc_scratch.rpt]
+  report_dcalc -from [get_pins $name/A] -to [get_pins $name/Y] -corner $corner -min > $file
+  set handle [open $file]
+  set delays {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^Delay = ([-0-9.]+)$} $line -> delay]} {
+      lappend delays $delay
+    }
+  }
+  close $handle
+  file delete $file
+  if {[llength $delays] == 0} {
+    error "eco: no delay of $name at $corner in the delay calculator's report"
+  }
+  return [tcl::mathfunc::min {*}$delays]
+}
+
 proc eco_um {dbu_value} {
   return [expr {double($dbu_value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
@@ -205,17 +240,22 @@ proc eco_test_mode_hold {lists margin} {
     # where it meets hold in the test mode and lacks only the margin (on the rebuilt top of the
     # run record "Rebuild by make signoff", bank_rst_n[3]_reg/SI at +7.4 ps in capture and shift
     # at FF), and stops the stage where it misses hold.
-    set before {}
-    set unread 0
-    foreach corner {ss ff} {
-      dict set before $corner [eco_pin_slack $sta_pin min $corner]
-      if {[dict get $before $corner] eq ""} {
-        set unread 1
-      }
+    # A pin that no func path reaches takes as its gain the sum of its hold cells' least delays
+    # at each corner, wires left out. On the top of the run record "Layout of the repaired
+    # design" two kinds missed hold in a test mode: a scan-data input that only a scan_in port
+    # drives (func holds scan_en low, and the port's func budget on the core clock reaches no
+    # register on hclk), u_regs.waiting[1]_reg/SI at -98.2 ps in shift at SS, since the hclk
+    # tree runs about 80 ps after the port registers that the shift budget counts from; and the
+    # first stage of a synchroniser on hclk behind a bank's status output
+    # (u_regs.g_bank_fail[1].u_bank_fail_sync.meta_reg/D), a crossing in func and one clock in
+    # capture.
+    set by_cells 0
+    set before [eco_func_hold $sta_pin]
+    if {[lsearch -exact [dict values $before] ""] >= 0 && $violating} {
+      set by_cells 1
+      set before {ss 0.0 ff 0.0}
     }
-    if {$unread && $violating} {
-      error "eco: $pin has no hold path in func, so the delay of its hold cells cannot be read"
-    }
+    set unread [expr {[lsearch -exact [dict values $before] ""] >= 0}]
     if {$unread} {
       puts "eco: $pin has no hold path in func and needs $corners within the margin, left"
       continue
@@ -254,7 +294,7 @@ proc eco_test_mode_hold {lists margin} {
       # delay takes its place
       set cell [get_cells hold$index]
       foreach faster $::hold_fallback_cells {
-        if {[eco_pin_slack $sta_pin max ss] >= $::setup_margin} {
+        if {[eco_setup_room $sta_pin] >= $::setup_margin} {
           break
         }
         vt_swap $cell $faster setup
@@ -263,16 +303,21 @@ proc eco_test_mode_hold {lists margin} {
       incr count
       incr inserted
       foreach corner {ss ff} {
-        dict set gained $corner [expr {[eco_pin_slack $sta_pin min $corner] - [dict get $before $corner]}]
+        if {$by_cells} {
+          dict set gained $corner [expr {[dict get $gained $corner] + [eco_cell_min_delay $cell $corner]}]
+        } else {
+          dict set gained $corner [expr {[eco_pin_slack $sta_pin min $corner] - [dict get $before $corner]}]
+        }
       }
-      if {[eco_pin_slack $sta_pin max ss] < $::setup_margin} {
+      if {[eco_setup_room $sta_pin] < $::setup_margin} {
         puts "eco: $pin short of setup with the fastest hold buffer, no further one"
         break
       }
     }
     set setup [eco_pin_slack $sta_pin max ss]
-    puts [format "eco: %s needed %s, %d hold cells, func gained ss %.1f ff %.1f, func setup %s" $pin \
-      $corners $count [dict get $gained ss] [dict get $gained ff] $setup]
+    puts [format "eco: %s needed %s, %d hold cells, func gained ss %.1f ff %.1f, func setup %s%s" $pin \
+      $corners $count [dict get $gained ss] [dict get $gained ff] $setup \
+      [expr {$by_cells ? " (gain from the cells' delays)" : ""}]]
   }
   puts "eco: test-mode hold, [dict size $pins] endpoints, $inserted hold cells"
 }
