@@ -16,15 +16,15 @@ mesquite_sgf,timed_endpoints,17620
 mesquite_sgf,wire_length_um,726634
 sgf_bank,bench_gather_cycles,16
 sgf_bank,bench_lookup_latency,7
-sgf_bank,cell_area_um2,3984.17
+sgf_bank,cell_area_um2,3985.63
 sgf_bank,core_area_um2,9426.84
 sgf_bank,die_area_um2,10284.4
 sgf_bank,excepted_endpoints,0
 sgf_bank,exceptions,6
-sgf_bank,hold_slack_ns,0.012691
+sgf_bank,hold_slack_ns,0.012518
 sgf_bank,period_ns,1.25
-sgf_bank,power_mw,50.8048
-sgf_bank,setup_slack_ns,0.007237
+sgf_bank,power_mw,50.8033
+sgf_bank,setup_slack_ns,0.006948
 sgf_bank,synth_cells,18581
 sgf_bank,timed_endpoints,28310
-sgf_bank,wire_length_um,276998
+sgf_bank,wire_length_um,276363
