@@ -37,9 +37,12 @@ set_input_delay {*}$core -min 0 [get_ports scan_in]
 # so it stands only once they have loads. It leaves the hold check: the flow repairs hold
 # through these constraints alone, and the same wires carry shift data in capture and shift,
 # where a top routed with the hold check cut too missed hold by up to 630 ps into the banks.
+# The exception ends at the core clock's endpoints: a chain that starts at a register of the
+# register block (on hclk) keeps the crossing's bound above, set_max_delay from clk to hclk,
+# which a false path would override (scan_in[96] into u_regs.waiting[1]_reg/SI).
 if {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]]} {
   # setup only: scan_en low deselects every scan-data input in mission mode
-  set_false_path -setup -from [get_ports scan_in]
+  set_false_path -setup -from [get_ports scan_in] -to [get_clocks clk]
 }
 set_output_delay {*}$core -max 200 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]

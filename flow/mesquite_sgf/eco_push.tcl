@@ -115,8 +115,20 @@ read_constraints
 remove_stage_fillers
 set masters [cell_masters]
 set places [cell_places]
+# Two sessions: the plan (FLOW_PUSH_PHASE=plan) tries the stages on the timer alone and writes
+# how many each register keeps; the apply session (FLOW_PUSH_PHASE=apply) puts those stages in
+# inside the incremental global route and routes them. Stages that gained nothing came out again
+# by remove_buffers, which inside the incremental global route stopped the stage with GRT-0703
+# on the top of the run record "Layout of the repaired design".
+set phase [expr {[info exists ::env(FLOW_PUSH_PHASE)] ? $::env(FLOW_PUSH_PHASE) : "plan"}]
+if {$phase ni {plan apply}} {
+  error "push: FLOW_PUSH_PHASE is $phase, not plan or apply"
+}
+set plan_file $reports/${stage}_push_plan.txt
 route_settings
-global_route -start_incremental
+if {$phase eq "apply"} {
+  global_route -start_incremental
+}
 estimate_parasitics -placement
 foreach corner $backend_corners {
   read_spef -corner $corner $out_dir/$from.spef
@@ -125,94 +137,139 @@ puts [format "push: start, ss setup %.1f hold %.1f, ff setup %.1f hold %.1f" \
   [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ss -min] \
   [sta::worst_slack -corner ff -max] [sta::worst_slack -corner ff -min]]
 
-set inputs [get_ports -quiet {lane_* commit_* squash_*} -filter "direction == input"]
-set candidates {}
-foreach path [find_timing_paths -from $inputs -path_delay max -corner ss -group_path_count 100000 \
-    -endpoint_path_count 1 -sort_by_slack] {
-  set slack [get_property $path slack]
-  if {$slack >= $setup_limit} {
-    break
+# one delay stage ahead of a register's clock pin, returning the buffer's name
+proc push_stage {name index} {
+  global push_cell dbu
+  set clock_pin [get_pins -of_objects [get_cells [push_escape $name]] -filter "is_register_clock == 1"]
+  lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found x y
+  insert_buffer -buffer_cell $push_cell -load_pins $clock_pin -buffer_name eco_clock_push$index \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  # the buffer by the clock pin's new net, since insert_buffer may make the name unique
+  set net [[sta::sta_to_db_pin $clock_pin] getNet]
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [[$iterm getInst] getName]
+    }
   }
-  set pin [get_property $path endpoint]
-  if {[get_property $pin is_port]} {
-    continue
+  if {$buffer eq "" || [[[ord::get_db_block] findInst $buffer] getMaster] eq "NULL" \
+      || [[[[ord::get_db_block] findInst $buffer] getMaster] getName] ne $push_cell} {
+    error "push: no $push_cell drives [get_full_name $clock_pin] after the insertion"
   }
-  set cell [get_cells -of_objects $pin]
-  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [get_property $pin full_name] ne "[get_full_name $cell]/D"} {
-    continue
-  }
-  lappend candidates [get_full_name $cell]
+  $net setSigType CLOCK
+  return $buffer
 }
-puts "push: [llength $candidates] registers capture input-port paths under $setup_limit ps at ss"
 
-set mean {}
-foreach corner $backend_corners {
-  dict set mean $corner [expr {[register_mean_latency clk $corner] * 1e12}]
-}
-# Stages go in a pass at a time, one for each register still short, and are measured together:
-# a stage that breaks a limit or gains nothing comes out again and its register stops there.
-set state {}
-foreach name $candidates {
-  lassign [push_state $name] setup broken
-  dict set state $name [dict create before $setup setup $setup stages 0 \
-    stop [expr {$broken ne "" ? "$broken before any stage" : ""}]]
-  puts [format "push: %s at %.1f ps %s" $name $setup $broken]
-}
-set index 0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-for {set pass 1} {$pass <= $max_stages} {incr pass} {
-  set added {}
-  dict for {name entry} $state {
-    if {[dict get $entry stop] ne "" || [dict get $entry setup] >= $setup_limit} {
+if {$phase eq "apply"} {
+  if {![file readable $plan_file]} {
+    error "push: no plan $plan_file from the plan session"
+  }
+  set state {}
+  set handle [open $plan_file]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
       continue
     }
-    set clock_pin [get_pins -of_objects [get_cells [push_escape $name]] -filter "is_register_clock == 1"]
-    set leaf [[sta::sta_to_db_pin $clock_pin] getNet]
-    lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found x y
-    insert_buffer -buffer_cell $push_cell -load_pins $clock_pin -buffer_name eco_clock_push$index \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    incr index
-    # the buffer by the clock pin's new net, since insert_buffer may make the name unique
-    set net [[sta::sta_to_db_pin $clock_pin] getNet]
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set buffer [[$iterm getInst] getName]
-      }
+    set fields [split $line \t]
+    if {[llength $fields] != 5} {
+      error "push: unparsed line in $plan_file: $line"
     }
-    if {$buffer eq "" || [[[ord::get_db_block] findInst $buffer] getMaster] eq "NULL" \
-        || [[[[ord::get_db_block] findInst $buffer] getMaster] getName] ne $push_cell} {
-      error "push: no $push_cell drives [get_full_name $clock_pin] after the insertion"
+    lassign $fields name before setup stages stop
+    dict set state $name [dict create before $before setup $setup stages $stages stop $stop]
+  }
+  close $handle
+  set index 0
+  dict for {name entry} $state {
+    for {set k 0} {$k < [dict get $entry stages]} {incr k} {
+      push_stage $name $index
+      incr index
     }
-    $net setSigType CLOCK
-    dict set added $name $buffer
   }
-  if {[dict size $added] == 0} {
-    break
-  }
+  puts "push: $index stages put in from $plan_file"
   push_parasitics
-  set removed {}
-  dict for {name buffer} $added {
+} else {
+  set inputs [get_ports -quiet {lane_* commit_* squash_*} -filter "direction == input"]
+  set candidates {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -corner ss -group_path_count 100000 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$slack >= $setup_limit} {
+      break
+    }
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [get_property $pin full_name] ne "[get_full_name $cell]/D"} {
+      continue
+    }
+    lappend candidates [get_full_name $cell]
+  }
+  puts "push: [llength $candidates] registers capture input-port paths under $setup_limit ps at ss"
+
+  set mean {}
+  foreach corner $backend_corners {
+    dict set mean $corner [expr {[register_mean_latency clk $corner] * 1e12}]
+  }
+  # Stages go in a pass at a time, one for each register still short, and are measured together:
+  # a stage that breaks a limit or gains nothing comes out again and its register stops there.
+  set state {}
+  foreach name $candidates {
     lassign [push_state $name] setup broken
-    set entry [dict get $state $name]
-    if {$broken ne "" || $setup <= [dict get $entry setup]} {
-      lappend removed $buffer
-      dict set entry stop [expr {$broken ne "" ? $broken : [format "no gain (%.1f ps)" $setup]}]
-    } else {
-      dict set entry setup $setup
-      dict incr entry stages
-    }
-    dict set state $name $entry
+    dict set state $name [dict create before $setup setup $setup stages 0 \
+      stop [expr {$broken ne "" ? "$broken before any stage" : ""}]]
+    puts [format "push: %s at %.1f ps %s" $name $setup $broken]
   }
-  if {[llength $removed] > 0} {
-    set cells [get_cells $removed]
-    if {[llength $cells] != [llength $removed]} {
-      error "push: [llength $removed] stages to remove, [llength $cells] found"
+  set index 0
+  for {set pass 1} {$pass <= $max_stages} {incr pass} {
+    set added {}
+    dict for {name entry} $state {
+      if {[dict get $entry stop] ne "" || [dict get $entry setup] >= $setup_limit} {
+        continue
+      }
+      set buffer [push_stage $name $index]
+      incr index
+      dict set added $name $buffer
     }
-    remove_buffers $cells
+    if {[dict size $added] == 0} {
+      break
+    }
     push_parasitics
+    set removed {}
+    dict for {name buffer} $added {
+      lassign [push_state $name] setup broken
+      set entry [dict get $state $name]
+      if {$broken ne "" || $setup <= [dict get $entry setup]} {
+        lappend removed $buffer
+        dict set entry stop [expr {$broken ne "" ? $broken : [format "no gain (%.1f ps)" $setup]}]
+      } else {
+        dict set entry setup $setup
+        dict incr entry stages
+      }
+      dict set state $name $entry
+    }
+    if {[llength $removed] > 0} {
+      set cells [get_cells $removed]
+      if {[llength $cells] != [llength $removed]} {
+        error "push: [llength $removed] stages to remove, [llength $cells] found"
+      }
+      remove_buffers $cells
+      push_parasitics
+    }
+    puts "push: pass $pass, [dict size $added] stages in, [llength $removed] out again"
   }
-  puts "push: pass $pass, [dict size $added] stages in, [llength $removed] out again"
+  set handle [open $plan_file w]
+  puts $handle "# delay stages kept ahead of clock pins by the plan session of $stage on $from:\
+    register, setup at ss before, after, stages, why it stopped (tab-separated)"
+  dict for {name entry} $state {
+    puts $handle [join [list $name [dict get $entry before] [dict get $entry setup] [dict get $entry stages] \
+      [dict get $entry stop]] \t]
+  }
+  close $handle
+  puts "push: plan of [dict size $state] registers written to $plan_file"
+  exit
 }
 # The scan input's hold, from the chain's previous flop, falls by the push: hold cells go ahead
 # of it, as many as the shortfall at ff needs at hold_cell_delay each (four at most), named
