@@ -290,8 +290,8 @@ Exceptions
        two-flop synchroniser (the BIST request into ``clk``, 11 status bits
        into ``hclk``). The bound is one ``clk`` period.
    * - func (top)
-     - ``set_false_path -setup -from [get_ports scan_in]``, once the ports
-       have loads
+     - ``set_false_path -setup -from [get_ports scan_in] -to [get_clocks
+       clk]``, once the ports have loads
      - ``scan_en`` is held low in mission mode, so every chain's first flop
        takes its functional input and no ``scan_in`` bit reaches a register.
        The banks are timed by their Liberty views, which keep the setup arcs
@@ -302,6 +302,11 @@ Exceptions
        pin other than a scan-data input (a flop's SI, a lockup latch's D, a
        bank's scan input). Before the chains are stitched the ports drive
        nothing, and the exception is left out, since it would match no path.
+       It ends at the core clock's endpoints: a chain that starts at a
+       register of the register block (``scan_in[96]`` into
+       ``u_regs.waiting[1]_reg/SI``, on ``hclk``) keeps the ``clk`` to
+       ``hclk`` bound above, which a false path would override, and which
+       the sign-off's constrained group asks of every crossing.
        The hold check stays: the flow repairs hold through the func
        constraints alone, and the same wires carry shift data in capture and
        shift. A top routed with the hold check cut as well missed hold there

@@ -179,7 +179,10 @@ Maps
 
 The maps are the heat maps of OpenROAD's gui, drawn headless for the feed
 set that drops most: the bank on M1 in 2 um bins, the top on M7 in 11 um
-bins, where the drop from the bumps to the banks shows.
+bins, where the drop from the bumps to the banks shows. The maps in
+``runs/`` are of the final databases of the run record "Layout of the
+repaired design", drawn by ``make ir-maps``; the figures above are of the
+runs of this record.
 
 .. list-table::
    :header-rows: 1

@@ -105,8 +105,8 @@ worst ``_18846_/B`` at 0.383 ns and ``_18945_/B`` at 0.381 ns, 2 at TT and
 1 at FF (0.3207 ns). The threshold-swap stage had found the same 6 pins
 over its limit on the first round's extraction and could not bring them
 under by swaps; the ECO round's repair had estimated the nets that it
-rerouted on placement. The figures went into ``runs/signoff.csv`` with
-``--record``. The item stands in ``signoff/pending``.
+rerouted on placement. The slew stage below repaired them, and its
+sign-off replaced these figures in ``runs/signoff.csv``.
 
 Top
 ---
@@ -141,9 +141,123 @@ mode: before the swaps setup -65.3 ps at SS and hold -12.2 ps at FF, with
 endpoints), 1,300 SLVT cells (5.8%). The final database and GDS written
 from that stage (``runs/mesquite_sgf_repaired_vt_gds.png``) precede the
 top's ECO rounds, which repair test-mode hold, slew and the lane-port paths
-(``TOP_FINAL_SOURCE`` defaults to the second round's swaps); those rounds,
-the top's sign-off and its own checks had not run when this record was
-written.
+(section "Top: ECO round, clock pushes and sign-off" below).
+
+Bank: slew repair of single nets and sign-off
+---------------------------------------------
+
+A stage on the routed, threshold-swapped bank (``flow/sgf_bank/slew.tcl``,
+``5_slew``, 6 threads) puts a buffer (``BUFx6f``, low threshold) beside
+the driver of each net with a routed load over 90% of the 0.32 ns limit at
+SS, and moves the loads more than 12 um from the driver onto it. It found
+the 6 pins over the limit and 10 nets over 288 ps: four scan-flop outputs
+(one load each), four ``OA21x2`` and two ``AND2x2`` drivers (2 to 4
+loads). The other cells were locked while the 10 buffers were legalised; 20
+nets lost their wires, and the detailed route of those nets, around the
+kept wires of the others, went 1,587, 798, 671, 147, 61, 8, 3, 3, 0
+violations (4,869 s for the stage). Extracted: setup +6.9 ps at SS, hold
++12.5 ps at FF, no pin over the limit. The threshold swaps after it
+(``5_slew_vt``, 65 s) changed nothing; the final database comes from
+them. The bank's views changed by up to 2.8 ps at SS (an output arc) and
+1.5 ps at FF, and the LEF not at all, so the top's threshold swaps ran
+again on them before its ECO round.
+
+Sign-off of the bank (``signoff run signoff/sgf_bank.toml -j 3
+--record``): the first run failed only on the pending electrical row, under
+which nothing failed any more; with the row removed, the second ended
+``SIGNOFF PASS sgf_bank: 27 passed`` (setup +6.9 ps, hold +12.5 ps, cell
+area 3,985.6 um2, 18,581 synthesised cells, mutants 2 of 2 items). Own
+checks on this database: SLVT 1.32% (324 of 24,517), hold buffers 2.63%
+(1,436 buffers, 104.8 of 3,985.6 um2), 12 chains of 352 or 353 flops, the
+scan shift and capture simulation (8 patterns) and the four-state reset
+simulation pass (146 s), IR drop in shift 0.061% VDD and 0.062% VSS and
+in func 0.449% VDD and 0.427% VSS against 0.6%.
+
+Top: ECO round, clock pushes and sign-off
+-----------------------------------------
+
+The top's threshold swaps ran again on the bank's new views and read the
+same figures (setup -11.6 ps at SS, hold -4.0 ps at FF). Its first ECO
+round (``5_eco``, 14 threads) stopped twice before its repair: a scan-data
+input that only a scan_in port drives, ``u_regs.waiting[1]_reg/SI`` (the
+head of chain 96, on the hclk tree, -98.2 ps of hold in shift at SS), and
+the first stages of the register block's bank-fail synchronisers (hold in
+capture) have no func path, so the stage could not read the delay of their
+hold cells. The stage now takes as their gain the sum of the hold cells'
+own least delays at each corner (6 cells on the scan input, 190.3 ps at
+SS and 91.2 ps at FF against 106.2 and 78.4 ps needed). The round then
+placed 314 hold cells on 198 test-mode endpoints, 54 strip repeaters, 72
+load-group buffers, 66 bank-input driver steps and 109 setup resizes, and
+swapped 1,575 hold buffers to ``HB1xp67`` (hold share 11.03% to 10.38%,
+1,083 refused on setup or slew); 3,777 nets were touched. The route of the
+changed nets went 12,903, 1,487, 1,011, 239, 74, 55, 45, 45, 4, then 1 or 2
+for a dozen passes, 5, 1 and 0 violations (2,796 s). A first try of this
+route was stopped after 15 minutes when the bank's views changed; while the
+bank's slew route ran, the top's route was held stopped, since the two do
+not fit the machine's memory together.
+
+The round's extraction read -22.0 ps of setup at SS and hold +5.8 ps at
+FF; its threshold swaps (``5_eco_vt``, 363 s) took setup to -8.8 ps (5
+endpoints, TNS -25.1 ps), all of them lane-port input paths:
+``lane_req_age[5]`` into ``head_age[5]_reg`` and ``insert_slot[5]_reg``
+through five hold buffers of the regular threshold, and three
+``lane_req_addr`` bits into ``head_key`` registers through up to seven.
+
+The clock-push stage (``5_push``) stopped with GRT-0703 when it removed a
+stage that gained nothing inside the incremental global route. It now runs
+as two sessions, a plan on the timer alone and the kept stages inside the
+incremental route. The plan kept one stage on 22 registers and 18 hold
+cells ahead of their scan inputs; the registers that missed most were not
+open to it, their clocks already 40 to 49 ps after the port registers'
+mean (``head_age[5]_reg`` +49.0 ps, ``insert_slot[5]_reg`` +40.6 ps at FF).
+Routed (1,324 s, 324, 92, 93, 7, 4, 4, 0 violations) and swapped, it read
+-9.9 ps at SS: no better.
+
+A threshold-swap pass for the hold buffers on the paths still short
+(``flow/mesquite_sgf/vt_hold_buffers.tcl``, ``5_hbuf_vt``) swapped 70 of
+them one step faster where each kept 10 ps of hold, on 12 paths, from the
+first round's swaps: setup +5.1 ps at SS, hold +14.0 ps at SS and +5.8 ps
+at FF, 156 s. The final database and GDS come from it
+(``TOP_FINAL_SOURCE=5_hbuf_vt``, ``runs/mesquite_sgf_repaired_gds.png``);
+the routed pushes are not used, and the second ECO round did not run.
+
+Sign-off of the top (``signoff run signoff/mesquite_sgf.toml -j 8
+--record``, 1,656 s): slack passed its 45 items, and DRC, LVS, routing,
+IR, crossings, levels, gatesim (24 of 24), coverage and mutants passed.
+Constrained failed on one crossing: ``scan_in[96]`` into
+``u_regs.waiting[1]_reg/SI`` ran from clk to hclk with no bound, because
+the func constraints' setup exception on the scan inputs overrode the
+crossing's ``set_max_delay``. The exception now ends at the core clock's
+endpoints. This layout was built with the earlier text, under which the
+path was false for setup in the flow as well; the change bounds that path
+alone. Clocks and electrical fail under their pending rows: clock-pin slew
+at TT 103.95 ps at ``head_age[19]_reg/CLK`` against 60 ps (53 of 1,829
+pins), behind the clock leaf that the ECO round split
+(``clkbuf_leaf_9_group_clk[0]_regs_split``, whose input takes 0.320 ns at
+FF), and 6 pins over the 0.32 ns slew limit at SS (worst ``place10808/A``
+0.376 ns). Port skew passes. The second run (``-j 10``, on the corrected
+constraints and the pending rows rewritten with these figures) passed
+constrained and ended ``SIGNOFF OPEN mesquite_sgf (not signed off): 27
+passed; open: clocks, electrical``, with the same clock and electrical
+figures. Its slack group read func setup +11.0 ps at SS (the flow's
+extraction read +5.1 ps) and hold +5.8 ps at FF in func, +1.4 ps at FF
+in capture and shift; coverage 99.7% of lines and 99.5% of branches,
+mutants 28 of 30 and 19 of 20. Its figures are in ``runs/signoff.csv``.
+
+Own checks on the final top: SLVT 6.24% (1,436 of 23,008); hold buffers
+10.38% (4,873 buffers, 327.7 of 3,157.2 um2), over the limit of 10%; 104
+chains of 216 to 353 flops, 96 with lockup latches; group spacing at least
+2,223.1 ps and insertion spread 100.4 ps at SS on the database, 2,253.8 ps
+and 22.8 ps flat (SS), 2,332.8 ps and 33.1 ps flat (FF); IR drop in shift
+0.276% VDD and 0.257% VSS, in func 1.623% VDD and 1.512% VSS against
+1.8% (``make ir-maps``; the maps in ``runs/`` are of this layout); the
+scan shift and capture simulation with all eight banks (104 chains, 2
+patterns, no unknown flop, 441 s) and the four-state reset simulation
+(44 s) pass on the final netlists. Flat
+timing with the sign-off's SPEF files: func at SS -38.0 ps into bank
+registers (fail), func at FF +163.0 ps and +5.8 ps, capture +0.0 ps and
++14.0 ps at SS, +3.9 ps and +1.4 ps at FF, shift +0.0 ps and +23.2 ps at
+SS, +11.7 ps and +1.4 ps at FF.
 
 Bench
 -----

@@ -758,3 +758,43 @@ figure.
      - 0 violations (router)
      - 3,133.6
      - Layout of the repaired design
+   * - repaired design, bank slew repair of single nets, threshold swaps, final, sign-off
+     - ``sgf_bank``
+     - GDS, sign-off (PASS)
+     - +6.9 (sign-off)
+     - 0
+     - +12.5 (sign-off, FF)
+     - 0
+     - pass (sign-off)
+     - 3,985.6
+     - Layout of the repaired design
+   * - repaired design, top first ECO round, threshold swaps
+     - ``mesquite_sgf``
+     - threshold swaps on the round, extracted (func)
+     - -8.8
+     - -25.1
+     - +5.8 (FF)
+     - 0
+     - 0 violations (router)
+     - 3,157.2
+     - Layout of the repaired design
+   * - repaired design, top clock pushes on the first round, threshold swaps (not used)
+     - ``mesquite_sgf``
+     - threshold swaps on the pushes, extracted (func)
+     - -9.9
+     - -
+     - +4.2 (FF)
+     - 0
+     - 0 violations (router)
+     - -
+     - Layout of the repaired design
+   * - repaired design, top hold-buffer swaps on the first round, final, sign-off
+     - ``mesquite_sgf``
+     - GDS, sign-off (FAIL on clocks and electrical)
+     - +5.1 (flow, extracted)
+     - 0
+     - +5.8 (flow, FF)
+     - 0
+     - pass (sign-off)
+     - 3,157.2
+     - Layout of the repaired design
