@@ -80,11 +80,13 @@ Open (the figures of the misses stand in `signoff/pending`):
 - Top, clocks: clock-pin slew at TT 103.95 ps against 60 ps at
   `head_age[19]_reg/CLK`, 53 of 1,829 pins, in every mode, behind the
   clock leaf that the ECO round split (`clkbuf_leaf_9_group_clk[0]_regs_split`,
-  its input at 0.320 ns at FF). The ECO round's slew repair leaves clock
+  its input at 0.320 ns at FF, one of 13 loads of a repeater on the clock
+  net, `wire14089`). The ECO round's slew repair leaves clock
   nets alone, and the flow has no repair of a routed tree's leaves beyond
   threshold swaps.
 - Top, electrical: 6 pins over the 0.32 ns slew limit at SS, worst
-  `place10808/A` at 0.376 ns. The bank's slew stage (`flow/sgf_bank/slew.tcl`)
+  `place10808/A` at 0.376 ns, on a bank output (`u_bank7/rsp_data[58]`).
+  The bank's slew stage (`flow/sgf_bank/slew.tcl`)
   has no counterpart at the top yet.
 - Top, hold buffers (own check): 10.38% of cell area against under 10%
   (4,873 buffers); no stage removes hold buffers that the routed timing no
