@@ -23,7 +23,8 @@ step() {
 step bank_layout make bank-final bank-abstract FLOW_THREADS="$threads"
 step bank_signoff signoff run signoff/sgf_bank.toml -j "$jobs" --out build/signoff/sgf_bank
 step top_layout make top-final FLOW_THREADS="$threads"
-step floorplan_rules make bank-check-floorplan top-check-floorplan CHECK_STAGE=3_place
+# -k: each level's check runs, whatever the other's verdict
+step floorplan_rules make -k bank-check-floorplan top-check-floorplan CHECK_STAGE=3_place
 step top_signoff signoff run signoff/mesquite_sgf.toml -j "$jobs" --out build/signoff/mesquite_sgf
 
 # what the command does not measure

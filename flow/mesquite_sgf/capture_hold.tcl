@@ -38,7 +38,7 @@ set_timing_model
 foreach corner $backend_corners {
   puts [format "capture: before, %s hold %.1f" $corner [sta::worst_slack -corner $corner -min]]
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_cell $hold_margin
 foreach corner $backend_corners {
   puts [format "capture: repaired, %s hold %.1f" $corner [sta::worst_slack -corner $corner -min]]
 }

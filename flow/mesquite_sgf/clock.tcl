@@ -249,10 +249,9 @@ proc mean_pin_arrival {pins clock} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# Sign-off holds the registers on port paths within 5% of the period (62.5 ps) of the mean. On
-# the second routed top two output registers of u_lane_port3 were clocked 70 and 80.5 ps after
-# the mean at ss, at the far end of a leaf behind a wire repeater of the tree. Registers on
-# port paths that arrive more than limit_ps after the mean leave their leaf, a leaf's at a time,
+# Sign-off holds the registers on port paths within 5% of the period (62.5 ps) of the mean, and
+# a register at the far end of a leaf behind a wire repeater of the tree can lie beyond it.
+# Registers on port paths that arrive more than limit_ps after the mean leave their leaf, a leaf's at a time,
 # for a buffer of their own beside them, fed from the leaf buffer's input net or one further up
 # (buffers only, so the same clock and the same gate): whichever brings their mean arrival
 # nearest the registers' mean, or none if none does better.
@@ -379,10 +378,10 @@ if {[llength $found]} {
   remove_buffers {*}$found
 }
 
-# The hclk multiplexer's test input comes off group 0's net while the trees are built. As a
-# sink of group 0's tree it was given a string of 37 delay buffers by the tree builder, and in
-# shift the hclk registers were clocked 1.2 ns after group 0's (group spacing check). It goes
-# back on group 0's register tree root once the groups are aligned.
+# The hclk multiplexer's test input comes off group 0's net while the trees are built: as a
+# sink of group 0's tree the tree builder would give it a string of delay buffers, and in shift
+# the hclk registers would be clocked far after group 0's (group spacing check). It goes back on
+# group 0's register tree root once the groups are aligned.
 set hclk_test_pins {}
 foreach iterm [[lindex $mux_nets 0] getITerms] {
   if {[$iterm isInputSignal] && [string match u_test_ctrl.u_hclk_mux.* [[$iterm getInst] getName]]} {
@@ -418,10 +417,9 @@ foreach inst [$block getInsts] {
 puts "clock: [llength $lockups] lockup latches detached with the banks"
 
 # One tree after each multiplexer. Level balancing keeps the lane ports' gated subtrees
-# level with the free branches, which spread the top's registers from 382 to 832 ps without it.
-# The tree builder takes the Liberty's 320 ps as its slew limit. The clock-pin limit is 60 ps at
-# TT: on the first routed top 113 register clock pins read up to 105 ps there, on leaf nets that
-# spanned up to 100 um. At SS the tree is held to that figure, which leaves TT below it.
+# level with the free branches, which would otherwise spread the top's register arrivals widely.
+# The tree builder takes the Liberty's 320 ps as its slew limit; the clock-pin limit is 60 ps at
+# TT, so the tree is held to that figure at SS, which leaves TT below it.
 configure_cts_characterization -max_slew $clock_max_slew
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels \
   -repair_clock_nets
@@ -462,10 +460,10 @@ dict for {mux pins} $group_pins {
 }
 repair_clock_nets -max_wire_length $clock_wire_length
 
-# Each bank's clock pin gets a strong buffer of its own beside it. On the first routed top one
-# repeater drove both banks of a group across the spine (43.8 fF), and the banks' clock pins
-# read 106 ps of slew at SS against the 60 ps limit at TT. The two banks of a group get equal
-# stages, so their balance stays; the alignment below reads the arrivals through them.
+# Each bank's clock pin gets a strong buffer of its own beside it, since one repeater that
+# drives both banks of a group across the spine leaves their clock pins over the 60 ps limit.
+# The two banks of a group get equal stages, so their balance stays; the alignment below reads
+# the arrivals through them.
 foreach entry $detached {
   lassign $entry name pin net
   lassign [[[$block findInst $name] findITerm $pin] getAvgXY] found x y
@@ -488,13 +486,56 @@ read_constraints
 estimate_parasitics -placement
 
 # Leaves of the lane ports' gated trees reach both the ports' entries and the spine's head and
-# tail registers, up to 135 um apart; their clock pins read up to 92 ps at TT on the placement
-# estimate with the slew limit above (105 ps on the first routed top). Each leaf whose registers
-# read more than the limit at ss is parted at its widest gap, with a copy of its buffer for the
-# far part. The copies' nets are estimated again before the next buffer insertion: estimated
-# before the tree's own edits, the insertion of the root buffers stopped with EST-0104.
+# tail registers, up to 135 um apart, and their clock pins read over the limit. Each leaf whose
+# registers read more than the limit at ss is parted at its widest gap, with a copy of its
+# buffer for the far part. The copies' nets are estimated again before the next buffer
+# insertion (EST-0104 otherwise).
 split_slow_clock_leaves $clock_leaf_slew gap
 estimate_parasitics -placement
+
+# A copy stands at the centre of its far sinks and takes its input from the net that fed the
+# leaf, so that net runs out to the copy and every sink behind it sees that net's slew. The
+# input of each copy that stands farther than the clock wire length from its net's driver gets
+# repeaters along the way, as the other long clock wires do. The copies' input slews are
+# reported after it.
+proc feed_split_leaves {max_um buffer_master} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set fed 0
+  foreach inst [$block getInsts] {
+    if {![string match *_split [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach other [[$input getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      error "clock: no driver on the input net of [$inst getName]"
+    }
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$input getAvgXY] found ix iy
+    if {(abs($dx - $ix) + abs($dy - $iy)) / double($dbu) <= $max_um} {
+      continue
+    }
+    incr fed [repeat_clock_wire "[$inst getName]/A" {} $max_um $buffer_master [$inst getName]_feed]
+  }
+  estimate_parasitics -placement
+  foreach inst [$block getInsts] {
+    if {[string match *_split [$inst getName]]} {
+      set pin [get_pins -of_objects [get_cells [string map {\\ {}} [$inst getName]]] -filter "direction == input"]
+      puts [format "clock: %s input slew %.1f ps at ss" [$inst getName] [get_property $pin slew_max]]
+    }
+  }
+  puts "clock: $fed repeaters ahead of parted leaves"
+}
+feed_split_leaves $clock_wire_length $clock_root_buffer
 
 # Every bank's registers and the top's own registers are brought to one mean arrival at ss:
 # the later of the top's registers and the latest bank, each less the banks' own insertion.
@@ -537,9 +578,8 @@ if {[llength $hclk_pin] != 1} {
   error "clock: [llength $hclk_pin] hclk multiplexer pins on the hclk port's net, not one"
 }
 # The hclk multiplexer stands beside the clk entry at the south edge, the hclk port and
-# registers at the east end of the spine. On the second routed top its hclk input read 612 ps of
-# slew at ss and the hclk tree's root 363 ps at TT, each at the end of one wire across the banks;
-# the clock nets are not repaired as data. Both wires get repeaters along the east strip, the
+# registers at the east end of the spine, so its hclk input and the hclk tree's root each sit at
+# the end of one wire across the banks, and the clock nets are not repaired as data. Both wires get repeaters along the east strip, the
 # spine and the column channel at the entry, no more than the clock wire length apart.
 set dbu_um [expr {double($dbu)}]
 set channel_x [expr {([[[$block findInst u_bank5] getBBox] xMax] + [[[$block findInst u_bank6] getBBox] xMin]) / 2.0 / $dbu_um}]
@@ -576,7 +616,7 @@ read_constraints
 estimate_parasitics -placement
 report_clock_latency > $reports/4_cts_tree.rpt
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_cell $hold_margin
 join_fences 0.0
 detailed_placement
 check_placement

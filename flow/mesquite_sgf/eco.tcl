@@ -4,16 +4,22 @@ source $flow_dir/eco.tcl
 source $flow_dir/vt_swap.tcl
 source [file join [file dirname [file normalize [info script]]] bank_inputs.tcl]
 
-# ECO on the routed top, after its threshold swaps. Three repairs that the stages before it do
-# not make, then a detailed route of the changed nets alone, every other wire kept:
+# ECO on the routed top, after its threshold swaps: repairs that the stages before it do not
+# make, then a detailed route of the changed nets alone, every other wire kept
+# (flow/mesquite_sgf/eco_route.tcl):
 # - hold in the test modes, from the lists that flow/mesquite_sgf/test_hold.tcl wrote in a
-#   session of each mode: hold buffers at each endpoint's pin, as many as its worst corner needs;
-# - slew on the scan-in nets that run from the east edge's lower ports along the strip under the
-#   banks (their repeaters sit in the column channels, so that one net takes the channel down,
-#   a bank's width of M2 under it and the next channel up: 124 um of M2 and 111 um of M3 on
-#   net14473): a repeater at each turn in a channel; and on multi-pin nets, a larger driver;
+#   session of each mode: hold cells at each endpoint's pin, as many as its worst corner needs;
+# - slew: on two-pin nets along the strip under the banks (whose repeaters sit in the column
+#   channels, so that one net takes the channel down, a bank's width of M2 under it and the next
+#   channel up) a repeater at each turn in a channel; on nets with many loads, load groups; on
+#   other nets over the limit, a larger driver; and on every single net whose routed slew comes
+#   near the limit and that those repairs leave, a buffer beside its driver;
+# - drive strength at the banks' inputs with slow transitions;
+# - setup sizing on the paths under the margin, and on the paths into the banks' inputs under
+#   theirs (flow/mesquite_sgf/bank_inputs.tcl);
 # - hold buffer area: hold buffers become the kit's hold cell HB1xp67 (0.0583 um2 against
-#   BUFx2's 0.0729, more delay), where setup allows, until the share is under the target.
+#   BUFx2's 0.0729, more delay), where setup allows, until the share is under the target;
+# - func hold after all of these, with the hold cell.
 # The session reads the routed parasitics from the extraction of the stage it starts from
 # (flow/extract.tcl), since extracting here would drop the router's patches on the kept wires;
 # the changed nets are estimated on placement.
@@ -22,13 +28,12 @@ set from [expr {[info exists ::env(FLOW_FROM)] ? $::env(FLOW_FROM) : "5_vt"}]
 set clock_min_layer M4
 set test_hold_margin 8
 # Hold margin at a bank's pins in the test modes (flow/mesquite_sgf/test_hold.tcl lists them up
-# to it): flat timing of the whole hierarchy read capture hold 10.8 ps worse than the views did
-# (bank_rst_n[7]_reg into u_bank7 at ff, -52.4 ps against -41.6 ps), the derates inside the bank
-# and the views' ideal transition not being in the views.
+# to it): flat timing of the whole hierarchy reads hold into a bank worse than the views do,
+# since the derates inside the bank and the transition at its pin are not in the views.
 set test_hold_bank_margin 20
 set setup_margin 10
 # setup left after a hold cell replaces a hold buffer, against the detailed route of the
-# changed nets (the bank's ECO extraction read up to 40 ps below its placement estimate)
+# changed nets, which can read tens of ps below their placement estimate
 set swap_setup_margin 30
 set hold_share_target 9.7
 set hold_cell HB1xp67_ASAP7_75t_R
@@ -41,8 +46,14 @@ set split_cell BUFx6f_ASAP7_75t_SL
 set split_group 16
 # a turn this far or less from its pin gets no repeater
 set short_leg 15.0
-# a repeater within this distance (um, x and y added) of its turn counts as at the turn; the
-# legaliser moved the third round's repeaters up to a few sites from the points they were given
+# Single routed nets: a net whose routed slew at a load passes this share of the limit at SS
+# gets a buffer beside its driver, which takes over the loads farther than slew_near_um from it
+set slew_limit_ps 320.0
+set slew_share 0.9
+set slew_near_um 12.0
+set slew_buffer BUFx6f_ASAP7_75t_L
+# a repeater within this distance (um, x and y added) of its turn counts as at the turn, since
+# the legaliser can move a repeater a few sites from the point that it was given
 set turn_tolerance 10.0
 
 proc route_settings {} {
@@ -103,8 +114,7 @@ proc eco_um {dbu_value} {
 # The timer's net of a name from a report. An internal net whose name holds brackets is stored
 # escaped (bank_req_age\[0\]), and a port's net is a bus bit (ahb_rdata[16]): the escaped
 # pattern finds the first kind and the plain name the second. The database's findNet takes
-# neither from the report's name; it gave NULL on one of the rebuilt top's slew nets, and the
-# stage stopped with 'invalid command name "NULL"'. A name that matches no net or several stops
+# neither from the report's name (it gives NULL). A name that matches no net or several stops
 # the stage.
 proc eco_net {net_name} {
   set found [get_nets -quiet [vt_escape $net_name]]
@@ -210,9 +220,8 @@ proc eco_test_mode_hold {lists margin} {
   set inserted 0
   dict for {pin corners} $pins {
     # An output port that meets hold in the test mode and lacks only the margin is left: the
-    # hold cells go ahead of a cell's input pin, and a port's hold comes from its budget (on the
-    # top of the run record "Rebuild by make signoff", ahb_rdata[8] to [15] at +4.0 to +7.8 ps in
-    # capture at FF). A port that misses hold stops the stage.
+    # hold cells go ahead of a cell's input pin, and a port's hold comes from its budget. A port
+    # that misses hold stops the stage.
     if {[llength [get_ports -quiet $pin]] == 1} {
       set port_short 0
       dict for {corner need} $corners {
@@ -236,19 +245,14 @@ proc eco_test_mode_hold {lists margin} {
         set violating 1
       }
     }
-    # The delay of the hold cells is read on the pin's func hold paths. One with none is left
-    # where it meets hold in the test mode and lacks only the margin (on the rebuilt top of the
-    # run record "Rebuild by make signoff", bank_rst_n[3]_reg/SI at +7.4 ps in capture and shift
-    # at FF), and stops the stage where it misses hold.
-    # A pin that no func path reaches takes as its gain the sum of its hold cells' least delays
-    # at each corner, wires left out. On the top of the run record "Layout of the repaired
-    # design" two kinds missed hold in a test mode: a scan-data input that only a scan_in port
-    # drives (func holds scan_en low, and the port's func budget on the core clock reaches no
-    # register on hclk), u_regs.waiting[1]_reg/SI at -98.2 ps in shift at SS, since the hclk
-    # tree runs about 80 ps after the port registers that the shift budget counts from; and the
-    # first stage of a synchroniser on hclk behind a bank's status output
-    # (u_regs.g_bank_fail[1].u_bank_fail_sync.meta_reg/D), a crossing in func and one clock in
-    # capture.
+    # The delay of the hold cells is read on the pin's func hold paths. A pin with none is left
+    # where it meets hold in the test mode and lacks only the margin.
+    # A pin that no func path reaches and that misses hold takes as its gain the sum of its hold
+    # cells' least delays at each corner, wires left out. Two kinds exist: a scan-data input that
+    # only a scan_in port drives (func holds scan_en low, and the port's func budget on the core
+    # clock reaches no register on hclk, whose tree runs after the port registers that the shift
+    # budget counts from), and the first stage of a synchroniser on hclk behind a bank's status
+    # output (a crossing in func and one clock in capture).
     set by_cells 0
     set before [eco_func_hold $sta_pin]
     if {[lsearch -exact [dict values $before] ""] >= 0 && $violating} {
@@ -376,8 +380,7 @@ proc eco_bank_rows {} {
 # turn within short_leg of its pin gets none. Each new repeater goes in front of the load, from
 # the driver's side on, so that the chain runs in the order of the turns. The spine is the
 # corridor: a bank row's obstructions take every horizontal layer below M8, and the strips
-# beyond the rows, which the detailed route had used, took no new route in the incremental
-# global route (the repeaters of the first version sent their nets through the spine there).
+# beyond the rows take no new route in the incremental global route.
 proc eco_corner_points {driver load rows} {
   global short_leg
   lassign [eco_iterm_point $driver] xd yd
@@ -459,9 +462,7 @@ proc eco_strip_repeaters {net_name rows index_name} {
 
 # Repeaters of an earlier ECO round (eco_slew*) move to the turns of the chain that they form,
 # from its driver to its load, in the chain's order; where a chain has more repeaters than turns,
-# the rest go beside the last turn. The first version of the stage inserted each net's repeaters
-# after the driver from the load's side on, so that its chains ran across the spine and back (a
-# 1.22 ns slew at eco_slew10720724/A). Removing them instead stopped the incremental global route
+# the rest go beside the last turn. Removing them instead stops the incremental global route
 # (GRT-0703). The moved repeaters are returned, so that legalisation and the route take them as
 # changed.
 proc eco_rebuild_repeater_chains {rows} {
@@ -656,6 +657,73 @@ proc eco_upsize_driver {net_name} {
   return $steps
 }
 
+# Nets whose routed slew at a load at SS passes share of the limit, read on the extraction
+# before the stage changes anything: a dict of net name to its over-limit load pins. Nets of the
+# clock network and nets without one driving pin are left.
+proc eco_routed_slow_nets {share} {
+  set slow {}
+  set threshold [expr {$share * $::slew_limit_ps}]
+  foreach net [get_nets *] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set over {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if {$slew ne "" && $slew > $threshold} {
+        lappend over [get_full_name $load]
+      }
+    }
+    if {[llength $over] == 0} {
+      continue
+    }
+    set clock 0
+    if {[catch {set clock [sta::is_clock $driver]}]} {
+      set clock 1
+    }
+    if {$clock} {
+      puts "eco: [get_full_name $net] is on the clock network, left"
+      continue
+    }
+    dict set slow [get_full_name $net] $over
+  }
+  return $slow
+}
+
+# A buffer beside the driver of a net takes over the loads that stand farther than
+# slew_near_um from it (every load where none does), so that the buffer drives the long wire.
+# The driver can be a bank's output pin, which neither sizing nor threshold swaps can change.
+proc eco_buffer_beside_driver {net_name index_name} {
+  upvar $index_name index
+  set net [eco_net $net_name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "eco: net $net_name has [llength $driver] driving pins"
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [eco_iterm_point [sta::sta_to_db_pin $driver]] dx dy
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set far {}
+  foreach load $loads {
+    lassign [eco_iterm_point [sta::sta_to_db_pin $load]] lx ly
+    if {abs($lx - $dx) + abs($ly - $dy) > $::slew_near_um} {
+      lappend far $load
+    }
+  }
+  if {[llength $far] == 0} {
+    set far $loads
+  }
+  set before [eco_net_max_slew $net]
+  insert_buffer -buffer_cell $::slew_buffer -net $net -load_pins $far -location [list $dx $dy] \
+    -buffer_name eco_beside$index
+  puts [format "eco: net %s, driver %s (%s), %d of %d loads on eco_beside%d, routed slew %.1f ps" \
+    $net_name [get_full_name $driver] [get_property [get_cells -of_objects $driver] ref_name] \
+    [llength $far] [llength $loads] $index $before]
+  incr index
+  return 1
+}
+
 # Hold area: hold buffers (BUFx2) become the hold cell where the setup slack through them stays
 # over swap_setup_margin and their loads' slew stays under 250 ps (the limit is 320 ps), in order of setup slack, the
 # largest first, until the share of hold area is under the target.
@@ -804,9 +872,7 @@ proc eco_net_hold {net} {
 # Func setup at ss: on each endpoint under the margin, a cell of its worst path goes one size up
 # where that gains the endpoint's slack and keeps hold at the cell's loads over the margin;
 # registers, clock cells and hold buffers stay. The threshold swaps leave such endpoints where
-# every cell of the path is already of the fastest threshold (lane_req_addr[178] into
-# head_bank[24]_reg, -2.8 ps at sign-off on the third round, every data cell SL; a BUFx4f there
-# took 69 ps behind a BUFx6f that drives 31 fF).
+# every cell of the path is already of the fastest threshold.
 proc eco_setup_resize {setup_margin hold_margin max_rounds} {
   set resized 0
   set corner [lindex $::backend_corners 0]
@@ -861,6 +927,85 @@ proc eco_setup_resize {setup_margin hold_margin max_rounds} {
   puts "eco: setup sizing, $resized cells one size up, [dict size $given_up] endpoints left"
 }
 
+# The banks' inputs under their setup margin (flow/mesquite_sgf/bank_inputs.tcl), which follows
+# the transition at the pin: on the input with the least slack over its margin, a cell of its
+# worst path goes one size up where that gains the most of that surplus (the larger driver of
+# the pin's net also brings the transition, and so the margin, down) and keeps hold at the
+# cell's loads over the margin; registers, clock cells, hold buffers and banks stay. An input
+# whose path has no such cell is given up.
+proc eco_bank_input_surplus {pin} {
+  set slack [get_property $pin slack_max]
+  set slew [get_property $pin slew_max]
+  if {$slack eq "" || $slack eq "INF" || $slew eq ""} {
+    return 1e9
+  }
+  return [expr {$slack - [bank_input_margin $slew]}]
+}
+proc eco_bank_input_resize {hold_margin max_rounds} {
+  set pins [bank_input_pins]
+  set corner [lindex $::backend_corners 0]
+  set given_up {}
+  set resized 0
+  for {set round 0} {$round < $max_rounds} {incr round} {
+    set worst ""
+    foreach entry [bank_inputs_short $pins] {
+      if {![dict exists $given_up [get_full_name [lindex $entry 0]]]} {
+        set worst $entry
+        break
+      }
+    }
+    if {$worst eq ""} {
+      break
+    }
+    lassign $worst pin slack margin slew
+    set name [get_full_name $pin]
+    set ends [find_timing_paths -to $pin -path_delay max -corner $corner -group_path_count 1 \
+      -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      dict set given_up $name 1
+      continue
+    }
+    # the path's cells first: a timer query that brings timing up to date frees the path
+    set cells [vt_path_cells [lindex $ends 0]]
+    set start [eco_bank_input_surplus $pin]
+    set best_gain 0.0
+    set best ""
+    dict for {cell_name cell} $cells {
+      set master [get_property $cell ref_name]
+      if {[string match hold* $cell_name] || [regexp {^(ICG|DFF|SDF|DLL|DHL|sgf_bank|fakeregfile)} $master]} {
+        continue
+      }
+      set next [eco_next_size $master]
+      if {$next eq ""} {
+        continue
+      }
+      vt_swap $cell $next try
+      set gain [expr {[eco_bank_input_surplus $pin] - $start}]
+      set hold [vt_cell_slack $cell slack_min]
+      vt_swap $cell $master undo
+      if {$gain > $best_gain && $hold >= $hold_margin} {
+        set best_gain $gain
+        set best [list $cell $next]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco: bank input %s left %.1f ps under its margin (transition %.1f ps), no size gains" \
+        $name [expr {$margin - $slack}] $slew]
+      dict set given_up $name 1
+      continue
+    }
+    lassign $best cell next
+    vt_swap $cell $next bank_in
+    incr resized
+  }
+  set left [bank_inputs_short $pins]
+  puts "eco: bank-input sizing, $resized cells one size up, [llength $left] inputs under their margin"
+  foreach entry [lrange $left 0 9] {
+    lassign $entry pin slack margin slew
+    puts [format "eco:   %s setup %.1f ps, margin %.1f ps, transition %.1f ps" [get_full_name $pin] $slack $margin $slew]
+  }
+}
+
 proc eco_report {step} {
   foreach corner $::backend_corners {
     puts [format "eco: after %s, %s setup %.1f hold %.1f" $step $corner \
@@ -890,6 +1035,9 @@ foreach corner $backend_corners {
   read_spef -corner $corner $out_dir/$from.spef
 }
 eco_report extraction
+# the single nets near the slew limit, read on the routed wires before any change
+set routed_slow [eco_routed_slow_nets $slew_share]
+puts "eco: [dict size $routed_slow] nets with a routed load over [expr {$slew_share * $slew_limit_ps}] ps at ss"
 
 eco_test_mode_hold [list $reports/${stage}_capture_hold.txt $reports/${stage}_shift_hold.txt] $test_hold_margin
 eco_report "test-mode hold"
@@ -907,16 +1055,21 @@ set slew_nets [eco_slew_nets]
 puts "eco: [dict size $slew_nets] nets with pins over their slew limit"
 set upsized 0
 set split 0
-dict for {net_name pins} $slew_nets {
-  set on_moved 0
+# nets that the repairs below rebuild or whose driver they change
+set rebuilt {}
+proc eco_on_moved {net_name moved} {
   foreach pin [get_pins -of_objects [eco_net $net_name]] {
     if {[get_full_name [get_cells -of_objects $pin]] in $moved} {
-      set on_moved 1
+      return 1
     }
   }
-  if {$on_moved} {
+  return 0
+}
+dict for {net_name pins} $slew_nets {
+  if {[eco_on_moved $net_name $moved]} {
     continue
   }
+  dict set rebuilt $net_name 1
   set added [eco_strip_repeaters $net_name $rows index]
   if {$added > 0} {
     incr repeaters $added
@@ -927,22 +1080,43 @@ dict for {net_name pins} $slew_nets {
     incr split $added
     continue
   }
-  incr upsized [eco_upsize_driver $net_name]
+  set steps [eco_upsize_driver $net_name]
+  incr upsized $steps
+  # a driver that no size can make stronger (a bank's output, a cell at its largest size)
+  if {$steps == 0} {
+    dict unset rebuilt $net_name
+  }
 }
-puts "eco: $repeaters strip repeaters, $split load-group buffers, $upsized driver steps;\
-  [llength [vt_slew_violators]] slew pins left on the estimate"
+# Single nets near the limit on the routed wires, which the repairs above did not rebuild: a
+# buffer beside the driver. As the extraction is read only for the nets that the stage leaves,
+# this reading is taken before any change.
+set beside 0
+dict for {net_name pins} $routed_slow {
+  if {[dict exists $rebuilt $net_name] || [eco_on_moved $net_name $moved]} {
+    continue
+  }
+  incr beside [eco_buffer_beside_driver $net_name index]
+}
+puts "eco: $repeaters strip repeaters, $split load-group buffers, $upsized driver steps, $beside buffers\
+  beside drivers; [llength [vt_slew_violators]] slew pins left on the estimate"
 eco_report slew
 
 eco_bank_input_drive $test_hold_margin index
 eco_report "bank inputs"
 
-# the margin covers the route: round 4's sizing reached +5.0 ps on the estimate, and its routed
-# extraction read -2.8 ps at ss on the same lane-port paths
+# the margin covers the route, which reads the changed nets slower than their estimate
 eco_setup_resize 15.0 $test_hold_margin 150
 eco_report "setup sizing"
+eco_bank_input_resize $test_hold_margin 300
+eco_report "bank-input sizing"
 
 eco_hold_cells $hold_share_target $swap_setup_margin
 eco_report "hold cells"
+
+# Func hold after every repair above, whose buffers, larger drivers and hold-cell swaps make
+# some paths faster (the changed nets are estimated on placement), with the hold cell
+repair_hold_with_cell $test_hold_margin
+eco_report "func hold"
 close $::vt_log
 report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical_estimate.rpt
 

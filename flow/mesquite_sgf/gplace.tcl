@@ -4,13 +4,11 @@ load_stage 2_floorplan
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 # Port budgets count from the registers' mean clock arrival, and a port path gets no common-path
 # credit between its reference register and its own register: with the 5% early and late derates
-# on the registers' latency at ss, the second top's lane_req_addr paths at global route counted
-# from a reference clocked at 809.9 ps late into head_bank registers clocked at 726.6 ps early
-# (-54.2 ps), about 10% of the latency. Before the tree the clock is ideal and that loss is not
-# seen, so timing-driven placement weighs the port paths with their maximum delays raised by it,
-# as placement repair does (place.tcl). The lane ports' head and tail registers, which capture a
-# hash of the request address, stay in the spine by the request crossbar: head_bank[20] stood
-# 173 um from the west edge without it and 157 um with it.
+# on the registers' latency at ss, a lane_req_addr path into a head_bank register loses about
+# 10% of the latency (a reference clocked late, the register early). Before the tree the clock
+# is ideal and that loss is not seen, so timing-driven placement weighs the port paths with
+# their maximum delays raised by it, as placement repair does (place.tcl). The lane ports' head and tail registers, which capture a
+# hash of the request address, stay in the spine by the request crossbar.
 set port_latency_margin 75
 # Every reading of the constraints in this stage (repair reads them again) takes the margin.
 rename ::read_constraints ::read_constraints_as_signed

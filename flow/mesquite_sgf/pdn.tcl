@@ -7,9 +7,8 @@ set_voltage_domain -power VDD -ground VSS
 # m8 and m9 form the bump mesh. The bumps of each net stand on a 50 um grid with vss 25 um from
 # vdd (ir_sources.tcl); the straps run at a ninth of that, so every bump lands on a strap of its
 # net and three of them lie under each 16 um pad. Signals stop at m7, so the mesh costs no
-# tracks. With one strap of each net every 50 um the banks' func power (eight times 50 mW)
-# dropped 7.9% at their pins on the floorplan, as the third top's sign-off read (7.06%); with
-# this mesh and the banks' m7 straps below, 1.53% (run record "Rebuild on a new machine").
+# tracks. One strap of each net every 50 um would leave the banks' func power (eight times
+# 50 mW) far over the drop limit at their pins.
 # 1.6 um keeps single cuts (two from 1.805 um) and 1.178 um of spacing (1.0 from 1.0 um wide).
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -19,7 +18,7 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1778 -pitch 5.5556 -of
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1778 -pitch 5.5556 -offset 12.5
 add_pdn_connect -grid core -layers {M1 M2}
 # the stacks' v6 arrays at the default pitch stand 34 nm apart and the deck wants 45
-# (V6.S.1-2-3 at sign-off on the first routed top), as at the banks' m6 to m7 connection
+# (V6.S.1-2-3 at sign-off), as at the banks' m6 to m7 connection
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # v8 arrays at the default pitch break the deck's wire rules

@@ -1,9 +1,9 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/backend.tcl
 
-# Legalisation after repair. Where the diamond search leaves a cell unplaced (DPL-0036, two
-# wire repeaters after the bank's global-route repair), the database before legalisation is
-# kept for diagnosis and the search runs again over a wider window.
+# Legalisation after repair. Where the diamond search leaves a cell unplaced (DPL-0036), the
+# database before legalisation is kept for diagnosis and the search runs again over a wider
+# window.
 proc legalise_repairs {stage} {
   global out_dir
   if {![catch {detailed_placement} message]} {
@@ -25,13 +25,9 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
 
 # Slew, load and long wires are repaired on the placement estimate, ahead of the global route
-# and with margins against it. On the global-route parasitics repair_design legalised the
-# design after each buffer it placed and routed the changed nets again: on the top it had not
-# passed its first tenth of the nets after three hours (on the clock-tree database of the
-# rebuilt top, 14 s on the placement estimate, 219 slew and 2 wire misses, 270 buffers).
-# Margins against the detailed route: on the second top, repaired on the global route without
-# them, 205 pins read up to 446 ps of slew at ss against 320 once extracted (one-input gates on
-# long wires).
+# and with margins against the detailed route, whose detours the estimate does not see. On the
+# global-route parasitics repair_design legalises the design and routes the changed nets again
+# after each buffer that it places, which takes hours at the top.
 estimate_parasitics -placement
 repair_electrical -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $slew_margin
 join_fences 0.0
@@ -46,13 +42,11 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 
 # Hold repair and a second slew repair (timing repair can strip the repeaters of long nets) on
-# the placement estimate, inside an incremental route that keeps track of the changed nets.
-# On the global-route parasitics hold repair also legalised and routed again after each
-# buffer: on the rebuilt top's clock-tree database it had placed two of about 1,200 after 10
-# minutes, where setup repair (15 buffers) took 3 minutes.
+# the placement estimate, inside an incremental route that keeps track of the changed nets; on
+# the global-route parasitics hold repair, too, legalises and routes again after each buffer.
 global_route -start_incremental
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_cell $hold_margin
 repair_electrical -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $slew_margin
 # the repaired cells are legalised and their nets routed again
 join_fences 0.0
@@ -60,12 +54,11 @@ legalise_repairs 5_grt
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_incremental.rpt
 estimate_parasitics -global_routing
 
-# A second hold pass on the legalised cells: on the second top the first pass ended at +5.8 ps
-# of its 15 ps margin, legalisation took that to -1.3 ps at ff, and sign-off read -11.7 ps at ff
-# on input paths from squash_ssn.
+# A second hold pass on the legalised cells, since legalisation moves the first pass's cells and
+# their neighbours and takes part of the margin.
 global_route -start_incremental
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_cell $hold_margin
 join_fences 0.0
 legalise_repairs 5_grt_hold
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_hold.rpt

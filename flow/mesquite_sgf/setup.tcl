@@ -99,3 +99,16 @@ proc place_ports {} {
   set_io_pin_constraint -region right:* -pin_names [dict get $sides east]
   place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 }
+
+# Hold repair with the kit's hold cell. HB1xp67 gives more delay for its area (0.0583 um2) than
+# the buffers that repair_timing takes otherwise (BUFx2, 0.0729 um2), but the cell lists bar
+# every *xp* cell (common.tcl); the bar is lifted for the hold cell alone, during hold repair.
+proc repair_hold_with_cell {margin} {
+  set cells [get_lib_cells */HB1xp67_ASAP7_75t_R]
+  if {[llength $cells] == 0} {
+    error "repair_hold_with_cell: no HB1xp67_ASAP7_75t_R in the loaded libraries"
+  }
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $cells
+}

@@ -3,13 +3,10 @@ source $flow_dir/backend.tcl
 source $flow_dir/vt_swap.tcl
 
 # Threshold swaps of hold buffers on the setup paths that the other passes leave short, on the
-# routed top after its clock pushes: no cell moves and no wire changes. The setup pass of
-# flow/vt_swap.tcl leaves every hold buffer as it is. On the top of the run record "Layout of the
-# repaired design", after its first ECO round and its clock pushes, the worst func setup paths at
-# SS ran from lane_req_age[5] into head_age[5]_reg (-8.8 ps) and insert_slot[5]_reg (-5.3 ps)
-# through five hold buffers (BUFx2 of the regular threshold) that the input's hold budget at FF
-# had put there; those registers' clocks already arrived 40 to 49 ps after the port registers'
-# mean, so a later clock (flow/mesquite_sgf/eco_push.tcl) was no longer open to them.
+# routed top after its ECO round: no cell moves and no wire changes. The setup pass of
+# flow/vt_swap.tcl leaves every hold buffer as it is, and a lane-port input path can carry
+# several hold buffers that the input's hold budget at FF put there, into registers whose clocks
+# already arrive late, so that a later clock (flow/mesquite_sgf/eco_push.tcl) is not open to them.
 #
 # For each endpoint under the setup margin, every hold buffer on its worst path goes one step
 # faster; a swap stays only where the buffer keeps hold_buffer_margin ps of hold slack at every
@@ -20,7 +17,7 @@ set hold_margin 3
 set hold_buffer_margin 10
 set port_window_ps 45
 set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "5_hbuf_vt"}]
-set from [expr {[info exists ::env(FLOW_FROM)] ? $::env(FLOW_FROM) : "5_push_vt"}]
+set from [expr {[info exists ::env(FLOW_FROM)] ? $::env(FLOW_FROM) : "5_eco_vt"}]
 
 proc vt_repair_hold_buffers {setup_margin hold_buffer_margin max_iterations} {
   set frozen {}
@@ -63,8 +60,12 @@ proc vt_repair_hold_buffers {setup_margin hold_buffer_margin max_iterations} {
   puts "vt: hold-buffer pass kept $kept swaps after $iteration paths, [dict size $given_up] endpoints left"
 }
 
+# the hold buffers first, then the banks' inputs, as in the other threshold-swap stages
+source [file join [file dirname [file normalize [info script]]] bank_inputs.tcl]
 proc vt_stage_extra {hold_margin} {
   vt_repair_hold_buffers $::setup_margin $::hold_buffer_margin 500
   vt_report_slack hold-buffer
+  vt_repair_bank_inputs $hold_margin 400
+  vt_report_slack bank-input
 }
 vt_stage $stage $from $setup_margin $hold_margin
