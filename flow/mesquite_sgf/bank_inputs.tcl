@@ -1,17 +1,16 @@
 # Setup margin at the banks' inputs, shared by the top's ECO stage (flow/mesquite_sgf/eco.tcl)
-# and its threshold swaps (flow/mesquite_sgf/vt.tcl).
+# and its threshold swaps (flow/mesquite_sgf/vt.tcl, flow/mesquite_sgf/vt_hold_buffers.tcl).
 #
 # The bank's timing views hold scalar setup and hold values, taken with an ideal transition at
 # each input (the views are written from an SDC without a driving cell) and without the on-chip
 # variation derates inside the bank. Flat timing of the whole hierarchy (the project's own
 # check, both netlists with the sign-off's SPEF files) therefore reads a path into a bank later
-# than the top's timing on the views. On the threshold-swapped top the difference was 28 ps at a
-# 15 ps transition at the bank's pin and grew with the transition, to 65 to 83 ps at 165 to
-# 295 ps (33 setup endpoints inside banks 3, 6 and 7; the 5% derates on the bank's clock and
-# data paths give about 21 ps of it, the first hold buffer behind the pin, slowed by the
-# transition, the rest). A bank input's setup slack on the views is held over an estimate of
-# that difference: 40 ps and 0.19 ps for each ps of transition at the pin, which covers 32 of
-# the 33 measured differences (u_bank7/req_key[1]: 68.2 ps against 67.2 ps).
+# than the top's timing on the views, and the difference grows with the transition at the
+# bank's pin (the 5% derates on the bank's clock and data paths give about 20 ps of it, the
+# first hold buffer behind the pin, slowed by the transition, the rest). A bank input's setup
+# slack on the views is held over an estimate of that difference: 40 ps and 0.19 ps for each ps
+# of transition at the pin, fitted to the differences measured between flat timing and the
+# views on the routed top (run record "ECO on the routed top").
 
 set bank_input_base_ps 40.0
 set bank_input_per_slew 0.19

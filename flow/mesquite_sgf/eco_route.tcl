@@ -3,12 +3,12 @@ source $flow_dir/backend.tcl
 
 # Detailed route of the ECO stage's changed nets on its global route (flow/mesquite_sgf/eco.tcl),
 # the other wires kept, then fill and supplies.
-# On the routed top, detailed_route stopped at its first iteration with DRT-1231 (a pin without
-# an access point) on u_lane_port1.tail_entry[64]_reg/SE, whose net the ECO had not touched, and
-# did so on the routed database with no change at all; with that net's wire destroyed in a new
-# session the pin routed. So a DRT-1231 ends the session with exit code 3, make adds the pin to
-# the stage's list (FLOW_REROUTE_LIST) and starts the route again in a new session, which
-# destroys the wire of each listed pin's net first.
+# On the routed top, detailed_route can stop at its first iteration with DRT-1231 (a pin without
+# an access point) on a pin whose net the ECO did not touch, even on the routed database with no
+# change at all; with that net's wire destroyed in a new session the pin routes. So a DRT-1231
+# ends the session with exit code 3, make adds the pin to the stage's list (FLOW_REROUTE_LIST)
+# and starts the route again in a new session, which destroys the wire of each listed pin's net
+# first.
 set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "5_eco"}]
 set list $::env(FLOW_REROUTE_LIST)
 set clock_min_layer M4
