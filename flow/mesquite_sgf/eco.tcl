@@ -52,6 +52,9 @@ set slew_limit_ps 320.0
 set slew_share 0.9
 set slew_near_um 12.0
 set slew_buffer BUFx6f_ASAP7_75t_L
+# a net over the limit with this many loads or fewer, whose wire sets its slew, gets the buffer
+# beside its driver rather than a larger driver
+set slew_few_loads 4
 # a repeater within this distance (um, x and y added) of its turn counts as at the turn, since
 # the legaliser can move a repeater a few sites from the point that it was given
 set turn_tolerance 10.0
@@ -869,9 +872,26 @@ proc eco_net_hold {net} {
   return $least
 }
 
+# The next larger cell for setup sizing, or "": registers, clock cells, banks and macros stay;
+# a hold cell HB1xp67 that a stage before this one placed may become the faster BUFx2 of its
+# threshold (the caller keeps hold over the margin), and this stage's test-mode hold cells stay.
+proc eco_size_up {name master} {
+  if {[regexp {^(ICG|DFF|SDF|DLL|DHL|sgf_bank|fakeregfile)} $master]} {
+    return ""
+  }
+  if {[string match hold* $name]} {
+    if {[dict exists $::eco_earlier_holds $name] && [regexp {^HB1xp67_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+      return BUFx2_ASAP7_75t_$vt
+    }
+    return ""
+  }
+  return [eco_next_size $master]
+}
+
 # Func setup at ss: on each endpoint under the margin, a cell of its worst path goes one size up
-# where that gains the endpoint's slack and keeps hold at the cell's loads over the margin;
-# registers, clock cells and hold buffers stay. The threshold swaps leave such endpoints where
+# where that gains the endpoint's slack and keeps hold at the cell's loads over the margin (a
+# hold cell HB1xp67 of an earlier stage becomes BUFx2, whose drive suits a routed wire better);
+# registers, clock cells and this stage's hold cells stay. The threshold swaps leave such endpoints where
 # every cell of the path is already of the fastest threshold.
 proc eco_setup_resize {setup_margin hold_margin max_rounds} {
   set resized 0
@@ -897,10 +917,7 @@ proc eco_setup_resize {setup_margin hold_margin max_rounds} {
     set start [sta::time_sta_ui [$path_end slack]]
     dict for {name cell} [vt_path_cells $path_end] {
       set master [get_property $cell ref_name]
-      if {[string match hold* $name] || [regexp {^(ICG|DFF|SDF|DLL|DHL|sgf_bank|fakeregfile)} $master]} {
-        continue
-      }
-      set next [eco_next_size $master]
+      set next [eco_size_up $name $master]
       if {$next eq ""} {
         continue
       }
@@ -931,8 +948,8 @@ proc eco_setup_resize {setup_margin hold_margin max_rounds} {
 # the transition at the pin: on the input with the least slack over its margin, a cell of its
 # worst path goes one size up where that gains the most of that surplus (the larger driver of
 # the pin's net also brings the transition, and so the margin, down) and keeps hold at the
-# cell's loads over the margin; registers, clock cells, hold buffers and banks stay. An input
-# whose path has no such cell is given up.
+# cell's loads over the margin (eco_size_up names the cells that may change). An input whose
+# path has no such cell is given up.
 proc eco_bank_input_surplus {pin} {
   set slack [get_property $pin slack_max]
   set slew [get_property $pin slew_max]
@@ -972,10 +989,7 @@ proc eco_bank_input_resize {hold_margin max_rounds} {
     set best ""
     dict for {cell_name cell} $cells {
       set master [get_property $cell ref_name]
-      if {[string match hold* $cell_name] || [regexp {^(ICG|DFF|SDF|DLL|DHL|sgf_bank|fakeregfile)} $master]} {
-        continue
-      }
-      set next [eco_next_size $master]
+      set next [eco_size_up $cell_name $master]
       if {$next eq ""} {
         continue
       }
@@ -1039,6 +1053,13 @@ eco_report extraction
 set routed_slow [eco_routed_slow_nets $slew_share]
 puts "eco: [dict size $routed_slow] nets with a routed load over [expr {$slew_share * $slew_limit_ps}] ps at ss"
 
+# the hold cells that the stages before this one placed, which setup sizing may speed up
+set ::eco_earlier_holds {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    dict set ::eco_earlier_holds [$inst getName] 1
+  }
+}
 eco_test_mode_hold [list $reports/${stage}_capture_hold.txt $reports/${stage}_shift_hold.txt] $test_hold_margin
 eco_report "test-mode hold"
 
@@ -1078,6 +1099,11 @@ dict for {net_name pins} $slew_nets {
   set added [eco_split_loads $net_name index]
   if {$added > 0} {
     incr split $added
+    continue
+  }
+  if {[dict exists $routed_slow $net_name] && \
+    [llength [get_pins -of_objects [eco_net $net_name] -filter "direction == input"]] <= $slew_few_loads} {
+    dict unset rebuilt $net_name
     continue
   }
   set steps [eco_upsize_driver $net_name]
