@@ -12,8 +12,9 @@ source [file join [file dirname [file normalize [info script]]] bank_inputs.tcl]
 # - slew: on two-pin nets along the strip under the banks (whose repeaters sit in the column
 #   channels, so that one net takes the channel down, a bank's width of M2 under it and the next
 #   channel up) a repeater at each turn in a channel; on nets with many loads, load groups; on
-#   other nets over the limit, a larger driver; and on every single net whose routed slew comes
-#   near the limit and that those repairs leave, a buffer beside its driver;
+#   other nets over the limit with more than four loads, a larger driver; and on every net of
+#   four loads or fewer whose routed slew comes near the limit and that those repairs leave, a
+#   buffer beside its driver;
 # - drive strength at the banks' inputs with slow transitions;
 # - setup sizing on the paths under the margin, and on the paths into the banks' inputs under
 #   theirs (flow/mesquite_sgf/bank_inputs.tcl);
@@ -46,14 +47,14 @@ set split_cell BUFx6f_ASAP7_75t_SL
 set split_group 16
 # a turn this far or less from its pin gets no repeater
 set short_leg 15.0
-# Single routed nets: a net whose routed slew at a load passes this share of the limit at SS
-# gets a buffer beside its driver, which takes over the loads farther than slew_near_um from it
+# Single routed nets: a net of slew_few_loads loads or fewer whose routed slew at a load passes
+# this share of the limit at SS gets a buffer beside its driver, which takes over the loads
+# farther than slew_near_um from it
 set slew_limit_ps 320.0
 set slew_share 0.9
 set slew_near_um 12.0
 set slew_buffer BUFx6f_ASAP7_75t_L
-# a net over the limit with this many loads or fewer, whose wire sets its slew, gets the buffer
-# beside its driver rather than a larger driver
+# the most loads of a net that gets the buffer beside its driver, rather than a larger driver
 set slew_few_loads 4
 # a repeater within this distance (um, x and y added) of its turn counts as at the turn, since
 # the legaliser can move a repeater a few sites from the point that it was given
@@ -660,9 +661,12 @@ proc eco_upsize_driver {net_name} {
   return $steps
 }
 
-# Nets whose routed slew at a load at SS passes share of the limit, read on the extraction
-# before the stage changes anything: a dict of net name to its over-limit load pins. Nets of the
-# clock network and nets without one driving pin are left.
+# Nets of slew_few_loads loads or fewer whose routed slew at a load at SS passes share of the
+# limit, read on the extraction before the stage changes anything: a dict of net name to its
+# over-limit load pins. On such a net the wire sets the slew, and a buffer beside the driver
+# takes it over. A net with more loads spreads them over a larger area, where one buffer would
+# drive the whole spread, so the load groups and larger drivers below repair those where they
+# pass the limit. Nets of the clock network and nets without one driving pin are left.
 proc eco_routed_slow_nets {share} {
   set slow {}
   set threshold [expr {$share * $::slew_limit_ps}]
@@ -671,8 +675,12 @@ proc eco_routed_slow_nets {share} {
     if {[llength $driver] != 1} {
       continue
     }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] > $::slew_few_loads} {
+      continue
+    }
     set over {}
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    foreach load $loads {
       set slew [get_property $load slew_max]
       if {$slew ne "" && $slew > $threshold} {
         lappend over [get_full_name $load]
