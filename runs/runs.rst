@@ -798,3 +798,63 @@ figure.
      - pass (sign-off)
      - 3,157.2
      - Layout of the repaired design
+   * - top relayout, clock tree with the hold cell and fed leaf copies
+     - ``mesquite_sgf``
+     - clock tree
+     - -12.9
+     - -59.5
+     - -82.1 (SS, estimate)
+     - -
+     - not run
+     - 2,919.4
+     - Top relayout with the flow repairs
+   * - top relayout, global route
+     - ``mesquite_sgf``
+     - global route
+     - -57.1
+     - -763.7
+     - -17.0 (FF, estimate)
+     - 0
+     - not run
+     - 3,003.7
+     - Top relayout with the flow repairs
+   * - top relayout, detailed route, threshold swaps
+     - ``mesquite_sgf``
+     - threshold swaps on the route, extracted (func)
+     - -61.5
+     - -135.0
+     - -14.4 (FF)
+     - 0
+     - 0 violations (router)
+     - 3,003.7
+     - Top relayout with the flow repairs
+   * - top relayout, first ECO round (buffers beside drivers of large nets; not used)
+     - ``mesquite_sgf``
+     - ECO round, extracted (func)
+     - -971.7
+     - -
+     - -
+     - 0
+     - 0 violations (router)
+     - -
+     - Top relayout with the flow repairs
+   * - top relayout, second ECO round, threshold swaps
+     - ``mesquite_sgf``
+     - threshold swaps on the round, extracted (func)
+     - +9.0
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0 violations (router)
+     - 3,058.8
+     - Top relayout with the flow repairs
+   * - top relayout, slew stage, threshold swaps, final, sign-off
+     - ``mesquite_sgf``
+     - GDS, sign-off (OPEN on clocks and electrical)
+     - +7.2 (flow, extracted)
+     - 0
+     - +6.6 (flow, FF)
+     - 0
+     - pass (sign-off)
+     - 3,075.4
+     - Top relayout with the flow repairs
